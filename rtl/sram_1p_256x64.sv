@@ -1,0 +1,58 @@
+// Single-port 256x64 SRAM wrapper
+
+module sram_1p_256x64
+  import galley_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  sram256_request_t request,
+  output logic [63:0] rdata,
+  input  logic bist_enable,
+  input  sram256_request_t bist
+);
+
+  logic bist_pin;
+  logic bist_settled;
+  logic bist_guard;
+  logic [63:0] dout;
+
+  // Delay BIST_EN by one cycle so that the guard sees each edge coming
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_pin <= 1'b0;
+      bist_settled <= 1'b0;
+    end else begin
+      bist_pin <= bist_enable;
+      bist_settled <= bist_pin;
+    end
+  end
+
+  // The macro allows no access in the cycle before or after a BIST_EN edge
+  assign bist_guard = (bist_enable != bist_pin) || (bist_pin != bist_settled);
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(request.men && !bist_guard),
+    .A_WEN(request.wen),
+    .A_REN(request.ren),
+    .A_ADDR(request.addr),
+    .A_DIN(request.din),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM(request.bm),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_pin),
+    .A_BIST_MEN(bist.men && !bist_guard),
+    .A_BIST_WEN(bist.wen),
+    .A_BIST_REN(bist.ren),
+    .A_BIST_ADDR(bist.addr),
+    .A_BIST_DIN(bist.din),
+    .A_BIST_BM(bist.bm)
+  );
+
+  // Register read data at the pins
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+endmodule

@@ -1,0 +1,80 @@
+// Two-port 512x32 SRAM wrapper
+
+module sram_2p_512x32
+  import galley_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  sram512_request_t a_request,
+  input  sram512_request_t b_request,
+  output logic [31:0] a_rdata,
+  output logic [31:0] b_rdata,
+  input  logic bist_enable,
+  input  sram512_request_t a_bist,
+  input  sram512_request_t b_bist
+);
+
+  logic bist_pin;
+  logic bist_settled;
+  logic bist_guard;
+  logic [31:0] a_dout;
+  logic [31:0] b_dout;
+
+  // Delay BIST_EN by one cycle so that the guard sees each edge coming
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_pin <= 1'b0;
+      bist_settled <= 1'b0;
+    end else begin
+      bist_pin <= bist_enable;
+      bist_settled <= bist_pin;
+    end
+  end
+
+  // The macro allows no access in the cycle before or after a BIST_EN edge
+  assign bist_guard = (bist_enable != bist_pin) || (bist_pin != bist_settled);
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(a_request.men && !bist_guard),
+    .A_WEN(a_request.wen),
+    .A_REN(a_request.ren),
+    .A_ADDR(a_request.addr),
+    .A_DIN(a_request.din),
+    .A_DLY(1'b1),
+    .A_DOUT(a_dout),
+    .A_BM(a_request.bm),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_pin),
+    .A_BIST_MEN(a_bist.men && !bist_guard),
+    .A_BIST_WEN(a_bist.wen),
+    .A_BIST_REN(a_bist.ren),
+    .A_BIST_ADDR(a_bist.addr),
+    .A_BIST_DIN(a_bist.din),
+    .A_BIST_BM(a_bist.bm),
+    .B_CLK(clk),
+    .B_MEN(b_request.men && !bist_guard),
+    .B_WEN(b_request.wen),
+    .B_REN(b_request.ren),
+    .B_ADDR(b_request.addr),
+    .B_DIN(b_request.din),
+    .B_DLY(1'b1),
+    .B_DOUT(b_dout),
+    .B_BM(b_request.bm),
+    .B_BIST_CLK(clk),
+    .B_BIST_EN(bist_pin),
+    .B_BIST_MEN(b_bist.men && !bist_guard),
+    .B_BIST_WEN(b_bist.wen),
+    .B_BIST_REN(b_bist.ren),
+    .B_BIST_ADDR(b_bist.addr),
+    .B_BIST_DIN(b_bist.din),
+    .B_BIST_BM(b_bist.bm)
+  );
+
+  // Register read data at the pins
+  always_ff @(posedge clk) begin
+    a_rdata <= a_dout;
+    b_rdata <= b_dout;
+  end
+
+endmodule
