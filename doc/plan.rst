@@ -1,6 +1,103 @@
 GALLEY-FRC plan
 ===============
 
+GALLEY-FRC classifies the Fibre Channel frames of one 8GFC FICON port and steers each accepted frame to the
+processor that owns its logical path. The ASIC carries four copies, one per port. The block is one flat level,
+`galley_frc`, in IHP SG13G2 at 120 MHz, with 12 SRAM macros, scan and memory BIST through a TAP. What is seen at
+its ports and registers is specified in the interface document (GALLEY-FRC interface). This page is the design
+behind it: pipeline, memories, clocks and modes, floorplan, power and test, with the sizes and margins that
+follow from them.
+
+Pipeline
+--------
+
+A FICON command frame is at least four words, so the block must make one decision every four cycles, back to
+back on the same device. Cycle 0 is the cycle in which word 3 is on the `rx_` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - header parser
+     - word 3 registered at the west edge
+   * - 1
+     - header parser
+     - fields extracted, path-table set index registered
+   * - 2, 3
+     - path lookup
+     - both ways read, read data registered at the macros
+   * - 4
+     - path lookup
+     - tag compare and way select; logical path, processor, path group and device index registered
+   * - 5, 6, 7
+     - device-state engine
+     - device-table address registered, read, read data registered at the macro
+   * - 8
+     - device-state engine
+     - bypass and decide in one cycle, new state registered, chain result merged
+   * - 9
+     - steering
+     - fabric first word or status request registered at the east edge
+   * - 10
+     - steering
+     - `fab_sof` on the fabric link
+   * - 11
+     - steering
+     - `st_valid` on the west edge, after one transport register
+
+The decision latency is therefore 10 cycles on the fabric link and 11 on the status link, against the limit of
+12. The status link keeps one cycle of margin.
+
+The device-table write-back is registered at cycle 9 and written through port B at the end of cycle 10. A read
+sampled at the end of cycles 7 to 10 would see the old value, so the decide stage keeps the last four updates
+and compares the incoming device index with each. The newest match wins. A read that would meet a pending write
+of the same entry on the same edge is not issued, because the macro leaves that case undefined, and the bypass
+supplies the state. Ring operations and exchange time-outs take a free slot at cycle 5 and pass through the same
+read, bypass and decide, so every table change is serialized with the frames. The chain tracker has the same
+kind of bypass over its own read-to-write distance.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Kit macro
+     - Organization
+   * - path table
+     - PT0, PT1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - two ways of 256 sets, 512 logical paths
+   * - device table
+     - DT0 to DT3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - four banks by device index bits 10:9, 2,048 images of 32 bits
+   * - chain table
+     - CT0, CT1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 512 exchanges of 64 bits, two macros side by side
+   * - frame buffer
+     - FB0 to FB3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1,024 words of 64 bits, two banks of two macros
+
+The macro area is 10 x 150,650 um2 plus 2 x 93,180 um2, or 1.69 mm2. At the slow corner the two-port macro's
+clock-to-output is 6.62 ns at a 0.19 ns clock slew. From the 8.333 ns period take the 5% derate on the
+access (0.33 ns), 0.25 ns of uncertainty, the scan flip-flop's 0.30 ns setup and the derate on the unshared
+clock tree, and about 0.78 ns is left for the wire to the capture register. The wrappers therefore hold the
+capture registers at the pins, and no macro is clocked later than its capture registers. The single-port macro
+leaves 2.3 ns. Hold at the macro inputs is about 1 ns at the slow corner, so about 1,000 input pins need a delay
+cell next to the pin edge, which the size and area budgets include.
+
+`EXCHANGES` in `galley_pkg` sets the number of open exchanges (512 as planned, 256 to 1,024 allowed). It moves
+the allocation bitmap, the ages and their encoders, about three flip-flops an exchange. At 1,024 the chain table
+needs four macros, and that value is taken only once a 14-macro floorplan has been placed at 53%.
+
 Units and their interfaces
 --------------------------
 

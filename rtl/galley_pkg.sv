@@ -114,12 +114,7 @@ package galley_pkg;
     logic [31:0] bm;
   } sram512_request_t;
 
-  // Memory BIST index of each macro
+  // Memory BIST
   parameter int MACROS = 12;
-  parameter int BIST_PT0 = 0;
-  parameter int BIST_PT1 = 1;
-  parameter int BIST_DT0 = 2;
-  parameter int BIST_CT0 = 6;
-  parameter int BIST_FB0 = 8;
 
 endpackage

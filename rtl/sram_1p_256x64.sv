@@ -14,6 +14,8 @@ module sram_1p_256x64
   logic bist_pin;
   logic bist_settled;
   logic bist_guard;
+  logic macro_men;
+  logic macro_bist_men;
   logic [63:0] dout;
 
   // Delay BIST_EN by one cycle so that the guard sees each edge coming
@@ -29,10 +31,12 @@ module sram_1p_256x64
 
   // The macro allows no access in the cycle before or after a BIST_EN edge
   assign bist_guard = (bist_enable != bist_pin) || (bist_pin != bist_settled);
+  assign macro_men = request.men && !bist_guard;
+  assign macro_bist_men = bist.men && !bist_guard;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(request.men && !bist_guard),
+    .A_MEN(macro_men),
     .A_WEN(request.wen),
     .A_REN(request.ren),
     .A_ADDR(request.addr),
@@ -42,7 +46,7 @@ module sram_1p_256x64
     .A_BM(request.bm),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_pin),
-    .A_BIST_MEN(bist.men && !bist_guard),
+    .A_BIST_MEN(macro_bist_men),
     .A_BIST_WEN(bist.wen),
     .A_BIST_REN(bist.ren),
     .A_BIST_ADDR(bist.addr),
@@ -54,5 +58,17 @@ module sram_1p_256x64
   always_ff @(posedge clk) begin
     rdata <= dout;
   end
+
+`ifndef SYNTHESIS
+  // No access in the cycle before or after a BIST_EN change at the pins
+  men_before_bist_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    (macro_men || macro_bist_men) |=> $stable(bist_pin));
+  men_after_bist_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(bist_pin) |-> !(macro_men || macro_bist_men));
+
+  // Check that no unit asks for an access in the guard window, where it would be lost unseen.
+  access_in_guard: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bist_guard && (request.men || bist.men)));
+`endif
 
 endmodule

@@ -17,6 +17,10 @@ module sram_2p_512x32
   logic bist_pin;
   logic bist_settled;
   logic bist_guard;
+  logic a_men;
+  logic a_bist_men;
+  logic b_men;
+  logic b_bist_men;
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
@@ -33,10 +37,14 @@ module sram_2p_512x32
 
   // The macro allows no access in the cycle before or after a BIST_EN edge
   assign bist_guard = (bist_enable != bist_pin) || (bist_pin != bist_settled);
+  assign a_men = a_request.men && !bist_guard;
+  assign a_bist_men = a_bist.men && !bist_guard;
+  assign b_men = b_request.men && !bist_guard;
+  assign b_bist_men = b_bist.men && !bist_guard;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(a_request.men && !bist_guard),
+    .A_MEN(a_men),
     .A_WEN(a_request.wen),
     .A_REN(a_request.ren),
     .A_ADDR(a_request.addr),
@@ -46,14 +54,14 @@ module sram_2p_512x32
     .A_BM(a_request.bm),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_pin),
-    .A_BIST_MEN(a_bist.men && !bist_guard),
+    .A_BIST_MEN(a_bist_men),
     .A_BIST_WEN(a_bist.wen),
     .A_BIST_REN(a_bist.ren),
     .A_BIST_ADDR(a_bist.addr),
     .A_BIST_DIN(a_bist.din),
     .A_BIST_BM(a_bist.bm),
     .B_CLK(clk),
-    .B_MEN(b_request.men && !bist_guard),
+    .B_MEN(b_men),
     .B_WEN(b_request.wen),
     .B_REN(b_request.ren),
     .B_ADDR(b_request.addr),
@@ -63,7 +71,7 @@ module sram_2p_512x32
     .B_BM(b_request.bm),
     .B_BIST_CLK(clk),
     .B_BIST_EN(bist_pin),
-    .B_BIST_MEN(b_bist.men && !bist_guard),
+    .B_BIST_MEN(b_bist_men),
     .B_BIST_WEN(b_bist.wen),
     .B_BIST_REN(b_bist.ren),
     .B_BIST_ADDR(b_bist.addr),
@@ -76,5 +84,24 @@ module sram_2p_512x32
     a_rdata <= a_dout;
     b_rdata <= b_dout;
   end
+
+`ifndef SYNTHESIS
+  // No access in the cycle before or after a BIST_EN change at the pins
+  men_before_bist_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    (a_men || a_bist_men || b_men || b_bist_men) |=> $stable(bist_pin));
+  men_after_bist_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(bist_pin) |-> !(a_men || a_bist_men || b_men || b_bist_men));
+
+  // Check that no unit asks for an access in the guard window, where it would be lost unseen.
+  access_in_guard: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bist_guard && (a_request.men || b_request.men || a_bist.men || b_bist.men)));
+
+  // Check for a read and a write of one address
+  read_write_collision: assert property (@(posedge clk) disable iff (!rst_n)
+    !((bist_pin ? (a_bist_men && a_bist.ren && b_bist_men && b_bist.wen && (a_bist.addr == b_bist.addr))
+                : (a_men && a_request.ren && b_men && b_request.wen && (a_request.addr == b_request.addr)))
+   || (bist_pin ? (a_bist_men && a_bist.wen && b_bist_men && b_bist.ren && (a_bist.addr == b_bist.addr))
+                : (a_men && a_request.wen && b_men && b_request.ren && (a_request.addr == b_request.addr)))));
+`endif
 
 endmodule

@@ -1,0 +1,152 @@
+GALLEY-FRC design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and each
+fault below was shown with a failing case. The plan was then fixed. The second table holds cases found later by
+reading the plan, handled the same way. The last column names the bench run (`+test=NAME`), assertion or flow
+run that covers the row, and its state.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An opener answered busy keeps its exchange index, so 512 retries to a busy device use up the table.
+     - serious
+     - The index is set at the header and freed at the decision unless accept or reconnect. No free index is a
+       busy cause of its own (code 0x02, counter 0x004C).
+     - `exchanges`: more busy openers than `EXCHANGES`, then an opener to a free device is accepted
+   * - R2
+     - A first sequence of two frames carries RX_ID 0xFFFF twice, so the second frame took a new index, and
+       the index never left the block.
+     - serious
+     - Only the first frame of the first sequence opens. Later 0xFFFF frames are matched in the 16-entry
+       opening table, and the index is written into RX_ID of word 2 of every accepted frame.
+     - `exchanges`: two-frame first sequence under one index, index in word 2, next sequence in order
+   * - R3
+     - Eight channel ports, 16 channel images and 4 control-unit images give 512 paths but 16 sets.
+     - serious
+     - Each key field is rotated by a CONFIG amount before the fold. A load into a full set is refused.
+     - `ring_tables`: the 512 paths under s = 0, c = 3, u = 7 all found, a third path into one set refused
+   * - R4
+     - A three-word ABTS never reaches word 3 and stalls steering. A frame over 267 words overwrites the
+       oldest frame.
+     - serious
+     - Link-service decision at the end of a frame shorter than four words or not FICON. Frames over 267 words
+       are cut, marked bad and counted.
+     - `frames`: an ABTS between command frames, and a 300-word frame
+   * - R5
+     - A ring write built from old device state restores an allegiance that a closing IU has just released.
+     - serious
+     - Ring operations take a decide slot, read and bypass like frames, and apply a masked, conditional change.
+       Refusals are counted.
+     - `ring_tables`: a conditional reconnect update racing a closing IU at offsets 0 to 8
+   * - R6
+     - A core reset alone leaves allegiance in the device table, doubles credits, and leaves the tables
+       unknown after power-up.
+     - serious
+     - A 512-cycle sweep of every table after reset, `fab_ready` as an output, and credits that start at zero.
+     - `core_reset`, and the four-state simulation after reset
+   * - R7
+     - BIST entry breaks the macros' BIST_EN rule, and the tables are stale afterwards.
+     - serious
+     - BIST starts at a frame boundary after the pipeline and buffer drain, the wrappers hold MEN low around
+       each BIST_EN edge, and the sweep runs after BIST.
+     - `bist_entry`, and the wrappers' BIST_EN assertion
+   * - R8
+     - Scan ports in one south gap take 13 um of each flip-flop's 25 um of scan wire.
+     - serious
+     - Three scan port groups, and a budget of about 8 um of port wiring and 17 um between flip-flops.
+     - scan wire script on the stitched design (not run yet)
+   * - R9
+     - The sizing rule could pick 1,024 exchanges, which the floorplan cannot hold.
+     - serious
+     - 1,024 only after a 14-macro floorplan has been placed at 53%, otherwise 512.
+     - cell counts at the first synthesis for 256, 512 and 1,024, in the runs record
+   * - R10
+     - Steering could read a frame-buffer word before it was written after an `rx_valid` gap.
+     - minor
+     - The reader never reads a word before the cycle after its write.
+     - `frames`: a mid-frame gap with credits available
+   * - R11
+     - Back-to-back frames on one device read and write one device-table address on the same edge.
+     - minor
+     - That read is not issued and the bypass supplies the state.
+     - assertion in the device engine: no read and write of one address on one edge
+   * - R12
+     - The two-port read path has 0.78 ns left, not 1.0 ns.
+     - minor
+     - Figure restated, capture registers within about 100 um, macros not clocked later than their capture
+       registers.
+     - placed timing of the macro read paths (not run yet)
+   * - R13
+     - Hold at the macro inputs needs about 1,000 delay cells that no budget held.
+     - minor
+     - Counted in the size and area budgets.
+     - first clock-tree and hold-repair run (not run yet)
+   * - R14
+     - The outline was sized before the clock tree and repair, so the final utilization would be 55%.
+     - minor
+     - 53% is measured on the final routed design, and the outline is set from the first full pass.
+     - utilization on the routed design (not run yet)
+   * - R15
+     - The supply taps were read as ten per rail, and BIST power had no budget.
+     - minor
+     - Five TopMetal2 taps per rail in all, BIST in two groups of six macros, drop during BIST reported.
+     - sign-off IR drop with the five feed points, and the BIST estimate (not run yet)
+   * - R16
+     - The status link's margin and the device-table bank spacing were misstated.
+     - minor
+     - One cycle of margin on the status link, banks about 1,100 um apart, decide path about 4.8 ns.
+     - placed timing of the decide stage
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Path P opens X1 and then X2 on device D. X1 times out or closes late and releases D in the middle of
+       X2, so a command from another path is accepted.
+     - serious
+     - The device state counts its open exchanges and is released only when the count falls to zero.
+     - `exchanges`
+   * - C2
+     - Frames waiting for credit each need a decision record, which no storage held.
+     - serious
+     - 16 frame slots hold the records, and a frame is admitted only with a free slot and room for 267 words.
+     - `frames`: credit withheld while four-word frames arrive back to back
+   * - C3
+     - After a reconnect the plan left the device's next state open, so later frames of the exchange could go
+       to another processor or get busy.
+     - serious
+     - A reconnect moves allegiance to the requesting path, clears waiting and keeps the stored processor,
+       which tags every later frame.
+     - `exchanges`
+   * - C4
+     - Credits and exchange state survive a BIST run, so the fabric is overrun and stale exchanges time out
+       against cleared chain entries.
+     - serious
+     - Credits are held at zero while `fab_ready` is low, and every sweep start clears the allocation bitmap,
+       ages, opening table, bypass entries and frame slots.
+     - `bist_entry`
+   * - C5
+     - `trst_n` released through a synchronizer puts the TAP two `tck` edges behind the chip's other TAPs.
+     - serious
+     - `trst_n` resets the TAP directly.
+     - `tap_reset`: TMS 0, 1, 0, 0 after the release reaches Shift-DR

@@ -1,0 +1,31 @@
+// Register behind a clock gate
+
+module gated_register #(
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic enable,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q <= '0;
+    end else begin
+      q <= d;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1154 @@
+// Runs
+
+  path_info_t path_p;
+  path_info_t path_q;
+  path_info_t path_r;
+  path_info_t path_s;
+  bit [15:0] next_ox = 16'h2000;
+  bit traffic_stop = 1'b0;
+  bit side_done = 1'b0;
+  bit traffic_running = 1'b0;
+  int traffic_frames = 0;
+
+  // Resets
+
+  task automatic core_reset_begin();
+    @(posedge core_clk);
+    #2;
+    core_rst_n = 1'b0;
+    core_reset_seen();
+    $display("reset: core_rst_n asserted at cycle %0d", cycle);
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle + 1;
+    $display("reset: core_rst_n released at cycle %0d", cycle);
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited = 0;
+    while (fab_ready !== 1'b1 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fab_ready !== 1'b1)
+      finish_bench($sformatf("fab_ready still low %0d cycles after the sweep should have started", limit));
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic start_up();
+    tms = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    #61;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle + 1;
+    #23;
+    ring_rst_n = 1'b1;
+    #37;
+    trst_n = 1'b1;
+    $display("reset: all three resets released, waiting for the sweep");
+    wait_ready();
+    $display("reset: fab_ready high at cycle %0d", cycle);
+  endtask
+
+  // Setup shared by most runs
+
+  task automatic set_config(bit [7:0] tag, bit [4:0] s, bit [2:0] c, bit [2:0] u);
+    reg_write(REG_CONFIG, {13'h0, u, c, s, tag});
+  endtask
+
+  task automatic standard_paths();
+    path_p = make_path(24'h610400, 8'd1, 8'd0, 8'h11, 6'd1, 3'd0);
+    path_q = make_path(24'h610401, 8'd1, 8'd0, 8'h12, 6'd1, 3'd0);
+    path_r = make_path(24'h610402, 8'd2, 8'd1, 8'h13, 6'd2, 3'd0);
+    path_s = make_path(24'h610403, 8'd3, 8'd2, 8'h14, 6'd3, 3'd1);
+    load_path(path_p);
+    load_path(path_q);
+    load_path(path_r);
+    load_path(path_s);
+  endtask
+
+  task automatic standard_setup();
+    set_config(8'h5A, 5'd0, 3'd3, 3'd7);
+    standard_paths();
+    $display("setup: configuration and four paths loaded at cycle %0d", cycle);
+  endtask
+
+  task automatic wait_side();
+    while (!side_done)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_words_sent(int count, int limit = 5000);
+    int waited = 0;
+    while (words_sent < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (words_sent < count)
+      mismatch($sformatf("only %0d of %0d words sent on the fabric link", words_sent, count));
+  endtask
+
+  // An exchange that the block accepted, with the index it chose
+  task automatic open_exchange(path_info_t path, bit [7:0] device, output bit [15:0] ox_id, output int index,
+                               input bit end_sequence = 1'b1);
+    ox_id = next_ox++;
+    send_command(opener(path, device, ox_id, end_sequence));
+    drain();
+    index = learned(path, ox_id);
+    if (index < 0)
+      mismatch($sformatf("opener 0x%04h from S_ID 0x%06h was not forwarded", ox_id, path.source_id));
+  endtask
+
+  task automatic send_follower(path_info_t path, bit [7:0] device, bit [15:0] ox_id, int index, bit [7:0] iu_type,
+                               bit closing, int length = 4, int gap_percent = 0);
+    command_t command = follower(path, device, ox_id, index < 0 ? 16'hFFFF : 16'(index), iu_type, closing);
+    command.length = length;
+    send_command(command, ADMIT, gap_percent);
+  endtask
+
+  // Background traffic on paths P and R, for the reset runs
+  task automatic background_traffic();
+    bit [15:0] ox_id;
+    int index;
+    traffic_running = 1'b1;
+    while (!traffic_stop) begin
+      command_t command;
+      ox_id = next_ox++;
+      send_command(opener(path_r, 8'h21, ox_id, 1'b1));
+      wait_cycles(30);
+      index = learned(path_r, ox_id);
+      if (index >= 0) begin
+        send_follower(path_r, 8'h21, ox_id, index, IU_DATA, 1'b0, 4 + random_below(12), 10);
+        wait_cycles(20);
+        send_follower(path_r, 8'h21, ox_id, index, IU_COMMAND, 1'b1);
+      end
+      command = opener(path_p, 8'h21, next_ox++, 1'b1);
+      send_command(command);
+      command = opener(make_path(24'h123456, 8'd9, 8'd9, 8'h0, 6'd0, 3'd0), 8'h01, next_ox++, 1'b1);
+      send_command(command);
+      traffic_frames += 4;
+      wait_cycles(10 + random_below(20));
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_running)
+      @(posedge core_clk);
+    traffic_stop = 1'b0;
+    drain();
+  endtask
+
+  // Run 1: sustained stream on one device
+
+  task automatic test_workload();
+    command_t command;
+    bit [15:0] ccw;
+    bit [15:0] ox_id = 16'h1000;
+    int index = -1;
+    int total = 720;
+    int outputs_expected = total;
+    real interval;
+
+    standard_setup();
+    $display("workload: %0d four-word frames of one exchange, back to back", total);
+    measuring = 1'b1;
+    command = opener(path_p, 8'h40, ox_id, 1'b0);
+    ccw = command.ccw;
+    send_command(command, ADMIT, 0, 1'b1);
+    for (int frame = 1; frame < total; frame++) begin
+      bit [7:0] iu_type = (frame % 3 == 2) ? IU_DATA : IU_COMMAND;
+      if (frame == 8) begin
+        index = learned(path_p, ox_id);
+        if (index < 0)
+          finish_bench("workload: the opener's exchange index was not seen on the fabric link");
+      end
+      if (iu_type == IU_COMMAND)
+        ccw++;
+      command.rx_id = frame < 8 ? 16'hFFFF : 16'(index);
+      command.seq_cnt = 16'(frame);
+      command.first_sequence = frame < 8;
+      command.end_sequence = frame >= 7;
+      command.iu_type = iu_type;
+      command.closing = frame == total - 1;
+      command.ccw = ccw;
+      send_command(command, ADMIT, 0, 1'b1);
+
+      // A frame from an unknown path now and then
+      if (frame % 200 == 100) begin
+        send_command(opener(make_path(24'h0A0B0C, 8'd7, 8'd7, 8'h0, 6'd0, 3'd0), 8'h40, 16'h0777), ADMIT, 0, 1'b1);
+        outputs_expected++;
+      end
+      if (frame % 100 == 0)
+        $display("workload: %0d frames sent at cycle %0d", frame, cycle);
+    end
+    drain();
+    measuring = 1'b0;
+    if (output_count != outputs_expected)
+      mismatch($sformatf("workload: %0d decisions seen, expected %0d", output_count, outputs_expected));
+    interval = output_count > 1 ? real'(last_output_cycle - first_output_cycle) / real'(output_count - 1) : 0.0;
+    $display("FIGURE decision_interval_cycles %0.3f", interval);
+    $display("FIGURE decision_latency_cycles %0d", max_latency);
+    read_counters();
+  endtask
+
+  // Run 2: memory BIST through the TAP
+
+  task automatic test_bist();
+    bit [15:0] ox_id;
+    int index;
+    longint first_access;
+    longint rise_before;
+    bit [2:0] status;
+    bit [31:0] data;
+
+    standard_setup();
+    open_exchange(path_p, 8'h30, ox_id, index);
+    send_follower(path_p, 8'h30, ox_id, index, IU_COMMAND, 1'b0);
+    drain();
+
+    first_access = tck_cycle;
+    rise_before = fab_ready_rise_cycle;
+    bist_start();
+
+    // A ring read waits for the run and the sweep
+    side_done = 1'b0;
+    fork
+      begin
+        ring_access(1'b0, REG_ID, 32'h0, status, data);
+        if (fab_ready_rise_cycle == rise_before)
+          mismatch("ring read answered during memory BIST");
+        $display("bist: ring read answered at cycle %0d", cycle);
+        side_done = 1'b1;
+      end
+    join_none
+    bist_wait_done();
+    bist_check_status();
+    $display("FIGURE bist_tck_cycles %0d", tck_cycle - first_access);
+    wait_ready(4000);
+    wait_side();
+
+    // Every table is empty after the run
+    send_follower(path_p, 8'h30, ox_id, index, IU_COMMAND, 1'b0);
+    drain();
+    standard_paths();
+    open_exchange(path_p, 8'h30, ox_id, index);
+    send_follower(path_p, 8'h30, ox_id, index, IU_DATA, 1'b1);
+    open_exchange(path_s, 8'h31, ox_id, index);
+    drain();
+    read_counters();
+  endtask
+
+  // Run 3: core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    bit [2:0] status_during;
+    bit [2:0] status_reset;
+    bit [2:0] status_sweep;
+    bit [31:0] data;
+    bit [15:0] ox_id;
+    int index;
+    bit [63:0] words[$];
+
+    standard_setup();
+    open_exchange(path_p, 8'h50, ox_id, index);
+
+    // Fill the fabric's buffer so that no credit is left
+    $display("core_reset: filling the fabric's buffer");
+    drain_hold = 1'b1;
+    fabric_buffer = 64;
+    for (int frame = 0; frame < 20; frame++)
+      send_command(opener(path_r, 8'(8'h60 + frame), next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    rx_idle(1);
+    wait_words_sent(64);
+    wait_cycles(20);
+    if (credits_granted != words_sent)
+      mismatch($sformatf("fabric still shows %0d credits unused", credits_granted - words_sent));
+
+    // Reset in mid-frame and in mid-operation
+    build_command(opener(path_p, 8'h51, next_ox++, 1'b1), words);
+    for (int extra = 0; extra < 290; extra++)
+      words.push_back(random64());
+    fork
+      send_frame(words);
+      begin
+        wait_cycles(30);
+        side_done = 1'b0;
+        fork
+          begin
+            ring_access(1'b1, REG_CONFIG, 32'h0000_7311, status_during, data, 1'b0);
+            side_done = 1'b1;
+          end
+        join_none
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        core_reset_begin();
+        wait_side();
+        ring_access(1'b0, REG_ID, 32'h0, status_reset, data, 1'b0);
+        wait_cycles(8);
+        core_reset_end();
+      end
+    join
+    if (status_during != RING_CORE_DOWN)
+      mismatch($sformatf("ring write during core reset answered with status %0d, expected 3", status_during));
+    if (status_reset != RING_CORE_DOWN)
+      mismatch($sformatf("ring read in core reset answered with status %0d, expected 3", status_reset));
+    $display("core_reset: ring answered %0d and %0d around the reset", status_during, status_reset);
+
+    // Frames and a ring read during the sweep
+    side_done = 1'b0;
+    fork
+      begin
+        ring_access(1'b0, REG_ID, 32'h0, status_sweep, data);
+        if (fab_ready !== 1'b1)
+          mismatch("ring read answered before the sweep ended");
+        side_done = 1'b1;
+      end
+    join_none
+    for (int frame = 0; frame < 3; frame++)
+      send_command(opener(path_p, 8'h52, next_ox++, 1'b1), DROP_IDLE);
+    wait_ready();
+    wait_side();
+
+    // The fabric's buffer is still full: nothing may be sent until it drains
+    wait_cycles(100);
+    if (words_sent != 0)
+      mismatch($sformatf("%0d words sent after the reset with no credit granted", words_sent));
+    drain_hold = 1'b0;
+    fabric_buffer = 1023;
+    standard_setup();
+    open_exchange(path_p, 8'h50, ox_id, index);
+    send_follower(path_p, 8'h50, ox_id, index, IU_COMMAND, 1'b1);
+    drain();
+    read_counters();
+
+    // A frame in the first cycle after a second reset
+    $display("core_reset: frame in the first cycle after the release");
+    core_reset_begin();
+    wait_cycles(5);
+    @(posedge core_clk);
+    #3;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle + 1;
+    send_command(opener(path_p, 8'h53, next_ox++, 1'b1), DROP_OR_IGNORED);
+    wait_ready();
+    standard_setup();
+    open_exchange(path_q, 8'h54, ox_id, index);
+    send_follower(path_q, 8'h54, ox_id, index, IU_DATA, 1'b1);
+    drain();
+    read_counters();
+
+    // A core reset stops a memory BIST run and clears its results
+    $display("core_reset: core reset during memory BIST");
+    bist_start();
+    wait_cycles(3000);
+    core_reset_begin();
+    wait_cycles(10);
+    core_reset_end();
+    begin
+      bit running;
+      bit done;
+      tap_idle(4);
+      bist_poll(running, done);
+      if (running || done)
+        mismatch($sformatf("MBIST_CTRL running %b done %b after a core reset", running, done));
+    end
+    bist_check_status(1'b0);
+    wait_ready();
+    bist_requested = 1'b0;
+    standard_setup();
+    open_exchange(path_p, 8'h55, ox_id, index);
+    drain();
+    read_counters();
+  endtask
+
+  // Run 4: ring reset alone
+
+  task automatic ring_reset_pulse(int ring_cycles);
+    #7;
+    ring_rst_n = 1'b0;
+    repeat (ring_cycles) @(posedge ring_clk);
+    #5;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_ring_reset();
+    bit [15:0] words[$];
+    bit [2:0] status;
+    bit [31:0] data;
+    bit answered;
+
+    standard_setup();
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(200);
+
+    // Reset in mid-packet: the cut packet gets no response
+    $display("ring_reset: reset in mid-packet");
+    words = '{16'h0010, REG_PATH_SOURCE, 16'h00AB, 16'hCDEF};
+    fork
+      ring_send(words);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_reset_pulse(4);
+      end
+    join
+    repeat (40) @(posedge ring_clk);
+    reg_write(REG_PATH_SOURCE, 32'h0012_3456);
+    reg_read(REG_PATH_SOURCE, data);
+
+    // Reset in mid-operation: the write completes in the core and its response is lost
+    $display("ring_reset: reset in mid-operation");
+    words = '{16'h0011, REG_PATH_SOURCE, 16'h0065, 16'h4321};
+    ring_send(words);
+    ring_reset_pulse(4);
+    repeat (40) @(posedge ring_clk);
+    ring_access(1'b0, REG_PATH_SOURCE, 32'h0, status, data, 1'b0);
+    if (status != RING_DONE || (data != 32'h0012_3456 && data != 32'h0065_4321))
+      mismatch($sformatf("PATH_SOURCE 0x%08h status %0d after an interrupted write", data, status));
+    $display("ring_reset: interrupted write %s", data == 32'h0065_4321 ? "completed" : "was dropped");
+    reg_write(REG_PATH_SOURCE, 32'h0000_0042);
+
+    // An access in the first ring cycle after the release
+    $display("ring_reset: access in the first ring cycle after the release");
+    #7;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #5;
+    ring_rst_n = 1'b1;
+    response_words.delete();
+    response_done = 1'b0;
+    response_wanted = 1'b1;
+    ring_send('{16'h0022, REG_ID});
+    repeat (200) @(posedge ring_clk);
+    response_wanted = 1'b0;
+    answered = response_done;
+    if (answered && (response_words.size() != 4 || response_words[0] != 16'h8022 || response_words[1] != 0 ||
+                     {response_words[2], response_words[3]} != ID_VALUE))
+      mismatch("ring response to the first access after the release is malformed");
+    $display("ring_reset: first access after the release %s", answered ? "answered" : "ignored");
+
+    // Normal access, passing packets, a cut packet and bad requests
+    reg_read(REG_ID, data);
+    ring_send('{16'h0213, REG_CONFIG, 16'h1111, 16'h2222});
+    ring_send('{16'h8012, 16'h0000});
+    ring_send('{16'h0014, REG_PATH_SOURCE, 16'h0033}, 2);
+    repeat (60) @(posedge ring_clk);
+    reg_read(REG_PATH_SOURCE, data);
+    ring_access(1'b0, 16'h0000, 32'h0, status, data, 1'b1, 4'd5);
+    reg_read(16'h0099, data);
+    reg_write(REG_ID, 32'h1);
+    if (passing_words < 6)
+      mismatch($sformatf("only %0d passing ring words forwarded", passing_words));
+    stop_traffic();
+    $display("ring_reset: %0d background frames checked", traffic_frames);
+    read_counters();
+  endtask
+
+  // Run 5: TAP reset alone
+
+  task automatic test_tap_reset();
+    bit [127:0] captured;
+    bit out_bit;
+    bit [31:0] value;
+    bit running;
+    bit done;
+
+    standard_setup();
+    fork
+      background_traffic();
+    join_none
+    tap_reset_by_tms();
+    check_idcode();
+
+    // Reset while frames flow, then Shift-DR on the first four edges
+    $display("tap_reset: trst_n while frames flow");
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    tms = 1'b1;
+    #5;
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    #5;
+    trst_n = 1'b1;
+    #5;
+    tms = 1'b0;
+    @(posedge tck);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    value = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 31, 1'b0, out_bit);
+      value[bit_index] = out_bit;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (value != IDCODE_VALUE)
+      mismatch($sformatf("IDCODE 0x%08h after trst_n, expected 0x%08h", value, IDCODE_VALUE));
+
+    // Bypass, and an unused code that selects it
+    tap_instruction(IR_BYPASS);
+    tap_data(128'hA5, 8, captured);
+    if (captured[7:0] != 8'h4A)
+      mismatch($sformatf("BYPASS shifted out 0x%02h, expected 0x4a", captured[7:0]));
+    tap_instruction(4'b0101);
+    tap_data(128'h3, 2, captured);
+    if (captured[1:0] != 2'b10)
+      mismatch($sformatf("unused instruction shifted out 0b%02b, expected 0b10", captured[1:0]));
+    stop_traffic();
+
+    // Reset during a memory BIST run
+    $display("tap_reset: trst_n during memory BIST");
+    bist_start();
+    tap_idle(200);
+    for (int frame = 0; frame < 2; frame++)
+      send_command(opener(path_p, 8'h70, next_ox++, 1'b1), DROP_IDLE);
+    #3;
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    #5;
+    trst_n = 1'b1;
+    tap_idle(2);
+    check_idcode();
+    tap_instruction(IR_MBIST_CTRL);
+    bist_poll(running, done);
+    if (!running && !done)
+      mismatch("memory BIST neither running nor done after trst_n");
+    bist_wait_done();
+    bist_check_status();
+    wait_ready(4000);
+    standard_paths();
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(400);
+    stop_traffic();
+    read_counters();
+  endtask
+
+  // Runs 6 and 7: random traffic
+
+  typedef struct {
+    int path;
+    bit [7:0] device;
+    bit [15:0] ox_id;
+    longint last_sent;
+    bit alive;
+  } conversation_t;
+
+  path_info_t random_paths[6];
+  conversation_t conversations[$];
+  bit ring_busy = 1'b0;
+
+  task automatic random_ring_operation();
+    int which = random_below(6);
+    path_info_t owner = random_paths[random_below(6)];
+    bit [10:0] device = {owner.unit_slot, 8'(8'h10 + random_below(4))};
+    galley_model model = primary();
+    int path_number = model.find_path(owner.source_id, owner.channel_image, owner.unit_image);
+    bit [31:0] data;
+    ring_busy = 1'b1;
+    case (which)
+      0, 1, 2: device_operation(device, 32'h2, 32'h2, 32'h8000_0000 | path_number[8:0]);
+      3: device_operation(device, 32'h0, 32'h0, 32'h0);
+      4: reg_read(REG_COUNTER_FIRST + 16'(random_below(14)), data);
+      default: path_command(owner, 2'd3);
+    endcase
+    reg_read(which == 5 ? REG_PATH_RESULT : REG_DEVICE_RESULT, data);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic test_random();
+    int total = 700;
+    int groups[6] = '{1, 1, 2, 2, 3, 4};
+    bit [2:0] slots[6] = '{0, 0, 1, 1, 0, 2};
+    galley_model model;
+    bit [63:0] words[$];
+
+    if (seed == 2) begin
+      grant_stall_percent = 70;
+      drain_stall_percent = 60;
+      fabric_buffer = 40;
+    end else begin
+      grant_stall_percent = 25;
+      drain_stall_percent = 20;
+      fabric_buffer = 300;
+    end
+    set_config(8'(random32()), 5'(random_below(24)), 3'(random32()), 3'(random32()));
+    foreach (random_paths[index]) begin
+      random_paths[index] = make_path(24'h610000 + 24'(random_below(4096)), 8'(random32()), 8'(random32()),
+                                      8'(8'h80 + index), 6'(groups[index]), slots[index]);
+      load_path(random_paths[index]);
+    end
+    $display("random: seed %0d, grant stalls %0d%%, fabric buffer %0d", seed, grant_stall_percent, fabric_buffer);
+
+    for (int step = 0; step < total; step++) begin
+      int choice = random_below(100);
+      int gap = chance(15) ? 20 : 0;
+      bit back_to_back = chance(40);
+      command_t command;
+      model = primary();
+
+      if (choice < 16) begin
+        conversation_t talk;
+        talk.path = random_below(6);
+        talk.device = 8'(8'h10 + random_below(4));
+        talk.ox_id = next_ox++;
+        talk.alive = 1'b1;
+        command = opener(random_paths[talk.path], talk.device, talk.ox_id, chance(60));
+        if (chance(10))
+          command.length = 5 + random_below(40);
+        send_command(command, ADMIT, gap, back_to_back);
+        talk.last_sent = cycle;
+        conversations.push_back(talk);
+      end else if (choice < 56) begin
+        int pick = -1;
+        foreach (conversations[index])
+          if (conversations[index].alive && cycle - conversations[index].last_sent > 30 && (pick < 0 || chance(30)))
+            pick = index;
+        if (pick >= 0) begin
+          conversation_t talk = conversations[pick];
+          path_info_t path = random_paths[talk.path];
+          int index = learned(path, talk.ox_id);
+          int path_number = model.find_path(path.source_id, path.channel_image, path.unit_image);
+          bit open_entry = model.opening_find(path_number, talk.ox_id) >= 0;
+          if (index < 0 && !open_entry) begin
+            conversations[pick].alive = chance(50);
+          end else begin
+            command = follower(path, talk.device, talk.ox_id, open_entry ? 16'hFFFF : 16'(index),
+                               chance(50) ? IU_COMMAND : IU_DATA, chance(15));
+            command.end_sequence = !open_entry || chance(50);
+            if (chance(6))
+              command.seq_cnt++;
+            if (chance(6))
+              command.ccw += 2;
+            if (chance(12))
+              command.length = 5 + random_below(60);
+            send_command(command, ADMIT, gap, back_to_back);
+            conversations[pick].last_sent = cycle;
+            if (command.closing)
+              conversations[pick].alive = 1'b0;
+          end
+        end
+      end else if (choice < 62) begin
+        command = opener(random_paths[random_below(6)], 8'h10, next_ox++, 1'b1);
+        command.first_sequence = chance(50);
+        command.seq_cnt = 16'(1 + random_below(5));
+        command.rx_id = chance(50) ? 16'hFFFF : 16'(EXCHANGES + random_below(65535 - EXCHANGES));
+        send_command(command, ADMIT, gap, back_to_back);
+      end else if (choice < 68) begin
+        command = opener(make_path(24'h700000 + 24'(random_below(100)), 8'd5, 8'd5, 8'h0, 6'd0, 3'd0), 8'h10,
+                         next_ox++, 1'b1);
+        send_command(command, ADMIT, gap, back_to_back);
+      end else if (choice < 78) begin
+        int length = chance(50) ? 3 : 1 + random_below(8);
+        build_link_service(random_paths[0], next_ox++, length, words);
+        if (length > 1 && chance(30))
+          words[1][63:56] = 8'h08;
+        send_frame(words, length > 1 ? 8'(random32()) : 8'hFF, ADMIT, gap, back_to_back);
+      end else if (choice < 82) begin
+        command = opener(random_paths[random_below(6)], 8'h13, next_ox++, 1'b1);
+        command.length = 200 + random_below(100);
+        command.closing = 1'b1;
+        send_command(command, ADMIT, gap);
+      end else if (choice < 85) begin
+        build_link_service(random_paths[1], next_ox++, 2 + random_below(6), words);
+        send_frame(words, 8'hFF, ADMIT, 0, 1'b1, 1'b1);
+      end else if (choice < 89) begin
+        if (!ring_busy)
+          fork
+            random_ring_operation();
+          join_none
+      end else begin
+        rx_idle(1 + random_below(30));
+      end
+      if (step % 100 == 0)
+        $display("random: step %0d at cycle %0d, %0d allowed orders", step, cycle, hypotheses.size());
+    end
+
+    // End the last open frame, then let everything leave
+    build_link_service(random_paths[0], next_ox++, 4, words);
+    send_frame(words);
+    while (ring_busy)
+      @(posedge core_clk);
+    grant_stall_percent = 0;
+    drain_stall_percent = 0;
+    drain(60000);
+    read_counters();
+  endtask
+
+  // Run 8: table loads, the path hash and device operations racing frames
+
+  task automatic check_register(bit [15:0] address, bit [31:0] data);
+    bit [31:0] value;
+    reg_write(address, data);
+    reg_read(address, value);
+  endtask
+
+  task automatic test_ring_tables();
+    bit [31:0] value;
+    path_info_t path;
+    path_info_t extra;
+    bit [15:0] ox_id;
+    int index;
+    galley_model model;
+
+    // Registers, their widths and their access rules
+    $display("ring_tables: register access");
+    reg_read(REG_ID, value);
+    reg_read(REG_STATUS, value);
+    check_register(REG_CONFIG, 32'hFFFF_FFFF);
+    check_register(REG_AGE_PERIOD, 32'hFFFF_FFFF);
+    check_register(REG_AGE_PERIOD, 32'h0);
+    check_register(REG_PATH_SOURCE, 32'hFFFF_FFFF);
+    check_register(REG_PATH_IMAGE, 32'hFFFF_FFFF);
+    check_register(REG_PATH_DATA, 32'hFFFF_FFFF);
+    check_register(REG_DEVICE_MASK, 32'hA5A5_5A5A);
+    check_register(REG_DEVICE_VALUE, 32'h5A5A_A5A5);
+    check_register(REG_DEVICE_CONDITION, 32'hFFFF_FFFF);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    reg_write(REG_COUNTER_FIRST, 32'h0);
+    reg_read(16'h0005, value);
+    reg_write(16'h0050, 32'h0);
+
+    // The 512-path configuration under rotations 0, 3 and 7
+    $display("ring_tables: loading 512 paths");
+    set_config(8'h3C, 5'd0, 3'd3, 3'd7);
+    for (int port = 0; port < 8; port++) begin
+      reg_write(REG_PATH_SOURCE, 32'h0061_0400 + port);
+      for (int channel = 0; channel < 16; channel++) begin
+        reg_write(REG_PATH_DATA, {13'h0, 3'(channel % 4), 2'b00, 6'(port), 4'(port), 4'(channel)});
+        for (int unit = 0; unit < 4; unit++) begin
+          reg_write(REG_PATH_IMAGE, {16'h0, 8'(unit), 8'(channel)});
+          reg_write(REG_PATH_COMMAND, 32'd1);
+          if (unit == 3 && channel % 4 == 0)
+            reg_read(REG_PATH_RESULT, value);
+        end
+      end
+      $display("ring_tables: paths of port %0d loaded at cycle %0d", port, cycle);
+    end
+
+    // Every path found by a frame that opens and closes an exchange
+    for (int port = 0; port < 8; port++)
+      for (int channel = 0; channel < 16; channel++)
+        for (int unit = 0; unit < 4; unit++) begin
+          command_t command;
+          path = make_path(24'h610400 + port, 8'(channel), 8'(unit), {4'(port), 4'(channel)}, 6'(port),
+                           3'(channel % 4));
+          command = opener(path, {1'b0, 4'(channel), 3'(port)} ^ 8'(unit << 6), next_ox++, 1'b1);
+          command.closing = 1'b1;
+          send_command(command, ADMIT, 0, 1'b1);
+        end
+    drain();
+    $display("ring_tables: 512 frames decided");
+
+    // A third key into a full set is refused
+    model = primary();
+    extra = make_path(24'h610400, 8'd0, 8'd0, 8'h99, 6'd9, 3'd0);
+    for (int candidate = 0; candidate < 4096; candidate++) begin
+      extra.source_id = 24'h620000 + candidate;
+      if (model.set_index(extra.source_id, 8'd0, 8'd0) == model.set_index(24'h610400, 8'd0, 8'd0))
+        break;
+    end
+    load_path(extra);
+    reg_read(REG_PATH_RESULT, value);
+    send_command(opener(extra, 8'h01, next_ox++, 1'b1));
+
+    // Delete, look up and reload
+    path = make_path(24'h610405, 8'd9, 8'd2, 8'h59, 6'd5, 3'd1);
+    path_command(path, 2'd3);
+    reg_read(REG_PATH_RESULT, value);
+    path_command(path, 2'd2);
+    reg_read(REG_PATH_RESULT, value);
+    send_command(opener(path, 8'h02, next_ox++, 1'b1));
+    path_command(path, 2'd2);
+    reg_read(REG_PATH_RESULT, value);
+    path_command(path, 2'd3);
+    reg_read(REG_PATH_RESULT, value);
+    load_path(extra);
+    reg_read(REG_PATH_RESULT, value);
+    send_command(opener(extra, 8'h01, next_ox++, 1'b1));
+    drain();
+    read_counters();
+
+    // Set reconnect while allegiant to P, racing a closing IU of P on the same device
+    $display("ring_tables: reconnect update against a closing IU");
+    set_config(8'h3C, 5'd0, 3'd0, 3'd0);
+    standard_paths();
+    for (int offset = -4; offset <= 40; offset++) begin
+      bit [31:0] condition;
+      command_t closing;
+      bit [2:0] status;
+      bit [31:0] result;
+      if (offset > 8 && offset % 4 != 0)
+        continue;
+      open_exchange(path_p, 8'h77, ox_id, index);
+      model = primary();
+      condition = 32'h8000_0000 | model.find_path(path_p.source_id, path_p.channel_image, path_p.unit_image);
+      reg_write(REG_DEVICE_MASK, 32'h2);
+      reg_write(REG_DEVICE_VALUE, 32'h2);
+      reg_write(REG_DEVICE_CONDITION, condition);
+      closing = follower(path_p, 8'h77, ox_id, 16'(index), IU_STATUS, 1'b1);
+      fork
+        ring_access(1'b1, REG_DEVICE_COMMAND, 32'h0000_0077, status, result);
+        begin
+          @(posedge ring_clk);
+          repeat (4) @(posedge ring_clk);
+          if (offset > 3)
+            wait_cycles(offset - 3);
+          else if (offset < 0)
+            ;
+          send_command(closing);
+        end
+      join
+      drain();
+      device_operation(11'h077, 32'h0, 32'h0, 32'h0);
+      reg_read(REG_DEVICE_RESULT, result);
+      if (result != 0)
+        mismatch($sformatf("device 0x077 left in state 0x%08h after offset %0d", result, offset));
+      send_command(opener(path_r, 8'h77, next_ox++, 1'b1));
+      drain();
+    end
+    read_counters();
+  endtask
+
+  // Run 9: exchanges
+
+  task automatic test_exchanges();
+    bit [15:0] ox_id;
+    bit [15:0] ox_two;
+    int index;
+    int index_two;
+    bit [15:0] filled_ox[$];
+    int filled_index[$];
+    path_info_t filled_path[$];
+    bit [7:0] filled_device[$];
+
+    standard_setup();
+
+    // Busy openers beyond the exchange count
+    $display("exchanges: %0d busy openers", EXCHANGES + 88);
+    open_exchange(path_p, 8'h01, ox_id, index);
+    for (int frame = 0; frame < EXCHANGES + 88; frame++)
+      send_command(opener(path_r, 8'h01, next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    drain();
+    open_exchange(path_r, 8'h02, ox_two, index_two);
+    send_follower(path_r, 8'h02, ox_two, index_two, IU_DATA, 1'b1);
+    send_follower(path_p, 8'h01, ox_id, index, IU_DATA, 1'b1);
+    drain();
+    read_counters();
+
+    // Two frames of a first sequence under one index, then the next sequence
+    $display("exchanges: two-frame first sequence");
+    send_command(opener(path_p, 8'h03, next_ox, 1'b0));
+    ox_id = next_ox++;
+    send_follower(path_p, 8'h03, ox_id, -1, IU_DATA, 1'b0);
+    drain();
+    index = learned(path_p, ox_id);
+    send_follower(path_p, 8'h03, ox_id, index, IU_COMMAND, 1'b0);
+    send_follower(path_p, 8'h03, ox_id, index, IU_DATA, 1'b1);
+    drain();
+
+    // Every exchange index in use, then one freed
+    $display("exchanges: filling every exchange index");
+    for (int frame = 0; frame < EXCHANGES; frame++) begin
+      path_info_t path = frame % 2 ? path_s : path_p;
+      bit [7:0] device = 8'(8'h80 + frame / 30);
+      filled_path.push_back(path);
+      filled_device.push_back(device);
+      filled_ox.push_back(next_ox);
+      send_command(opener(path, device, next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    end
+    send_command(opener(path_q, 8'h04, next_ox++, 1'b1));
+    drain();
+    send_follower(filled_path[0], filled_device[0], filled_ox[0], learned(filled_path[0], filled_ox[0]), IU_DATA,
+                  1'b1);
+    send_command(opener(path_q, 8'h04, next_ox++, 1'b1));
+    drain();
+    for (int frame = 1; frame < EXCHANGES; frame++)
+      send_follower(filled_path[frame], filled_device[frame], filled_ox[frame],
+                    learned(filled_path[frame], filled_ox[frame]), IU_DATA, 1'b1);
+    drain();
+    read_counters();
+
+    // Opening table and per-device limits
+    $display("exchanges: opening table and device limits");
+    for (int frame = 0; frame < 17; frame++) begin
+      filled_ox[frame] = next_ox;
+      send_command(opener(path_p, 8'h05, next_ox++, 1'b0), ADMIT, 0, 1'b1);
+    end
+    send_command(opener(path_p, 8'h05, next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    drain();
+    for (int frame = 0; frame < 16; frame++)
+      send_follower(path_p, 8'h05, filled_ox[frame], learned(path_p, filled_ox[frame]), IU_DATA, 1'b1);
+    drain();
+    read_counters();
+
+    // Case 1: a second exchange keeps the device after the first closes late
+    $display("exchanges: second exchange holds the device");
+    open_exchange(path_p, 8'h06, ox_id, index);
+    open_exchange(path_p, 8'h06, ox_two, index_two);
+    send_follower(path_p, 8'h06, ox_id, index, IU_DATA, 1'b1);
+    send_command(opener(path_r, 8'h06, next_ox++, 1'b1));
+    drain();
+    send_follower(path_p, 8'h06, ox_two, index_two, IU_DATA, 1'b1);
+    drain();
+
+    // Case 3: reconnect keeps the stored processor on later frames
+    $display("exchanges: reconnect");
+    open_exchange(path_p, 8'h07, ox_id, index);
+    device_operation(11'h007, 32'h2, 32'h2, 32'h8000_0000 | primary().find_path(path_p.source_id,
+                     path_p.channel_image, path_p.unit_image));
+    open_exchange(path_q, 8'h07, ox_two, index_two);
+    send_follower(path_q, 8'h07, ox_two, index_two, IU_COMMAND, 1'b0);
+    send_follower(path_q, 8'h07, ox_two, index_two, IU_DATA, 1'b0);
+    send_follower(path_p, 8'h07, ox_id, index, IU_DATA, 1'b0);
+    drain();
+    send_follower(path_q, 8'h07, ox_two, index_two, IU_DATA, 1'b1);
+
+    // Exchange abort over the ring
+    $display("exchanges: abort");
+    reg_write(REG_EXCHANGE_ABORT, 32'(index));
+    reg_write(REG_EXCHANGE_ABORT, 32'(index));
+    send_follower(path_p, 8'h07, ox_id, index, IU_DATA, 1'b0);
+    drain();
+    read_counters();
+
+    // Time-outs with a short period, and case 1 with a time-out
+    $display("exchanges: time-outs");
+    reg_write(REG_AGE_PERIOD, 32'd300);
+    open_exchange(path_p, 8'h08, ox_id, index);
+    open_exchange(path_p, 8'h08, ox_two, index_two);
+    for (int beat = 0; beat < 7; beat++) begin
+      wait_cycles(140);
+      send_follower(path_p, 8'h08, ox_two, index_two, IU_DATA, 1'b0);
+    end
+    send_command(opener(path_r, 8'h08, next_ox++, 1'b1));
+    send_follower(path_p, 8'h08, ox_id, index, IU_DATA, 1'b0);
+    drain();
+    read_counters();
+    open_exchange(path_s, 8'h09, ox_id, index);
+    wait_cycles(450);
+    send_follower(path_s, 8'h09, ox_id, index, IU_DATA, 1'b0);
+    wait_cycles(1000);
+    send_command(opener(path_r, 8'h08, next_ox++, 1'b1));
+    send_command(opener(path_r, 8'h09, next_ox++, 1'b1));
+    drain();
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    read_counters();
+  endtask
+
+  // Run 10: frame shapes and the fabric holding back credit
+
+  task automatic test_frames();
+    bit [15:0] ox_id;
+    int index;
+    bit [63:0] words[$];
+    command_t command;
+
+    standard_setup();
+
+    // An ABTS between command frames, and a 300-word frame
+    $display("frames: link service and a 300-word frame");
+    open_exchange(path_p, 8'h11, ox_id, index);
+    send_follower(path_p, 8'h11, ox_id, index, IU_COMMAND, 1'b0);
+    build_link_service(path_p, ox_id, 3, words);
+    send_frame(words, 8'h0F);
+    send_follower(path_p, 8'h11, ox_id, index, IU_COMMAND, 1'b0);
+    drain();
+    send_follower(path_p, 8'h11, ox_id, index, IU_DATA, 1'b0, 300);
+    drain();
+    send_follower(path_p, 8'h11, ox_id, index, IU_DATA, 1'b0, 267);
+    send_follower(path_p, 8'h11, ox_id, index, IU_DATA, 1'b0, 268);
+    drain();
+
+    // Short frames, non-FICON frames and a frame ended by a new rx_sof
+    for (int length = 1; length <= 4; length++) begin
+      build_link_service(path_q, next_ox++, length, words);
+      send_frame(words, 8'(8'h80 >> length), ADMIT, 0, 1'b1);
+    end
+    build_link_service(path_q, next_ox++, 9, words);
+    words[1][63:56] = 8'h08;
+    send_frame(words, 8'h03);
+    build_link_service(path_q, next_ox++, 2, words);
+    send_frame(words, 8'hFF, ADMIT, 0, 1'b1, 1'b1);
+    command = follower(path_p, 8'h11, ox_id, 16'(index), IU_DATA, 1'b0);
+    command.length = 7;
+    build_command(command, words);
+    send_frame(words, 8'hFF, ADMIT, 0, 1'b1, 1'b1);
+    build_link_service(path_q, next_ox++, 3, words);
+    send_frame(words);
+    drain();
+
+    // A gap in rx_valid in mid-frame with credit available
+    $display("frames: rx_valid gaps in mid-frame");
+    for (int frame = 0; frame < 6; frame++)
+      send_follower(path_p, 8'h11, ox_id, index, IU_DATA, 1'b0, 20 + 10 * frame, 30);
+    send_follower(path_p, 8'h11, ox_id, index, IU_DATA, 1'b1, 40, 50);
+    drain();
+
+    // The fabric holds back credit while accepted frames arrive back to back
+    $display("frames: fabric holds back credit");
+    drain_hold = 1'b1;
+    fabric_buffer = 64;
+    for (int frame = 0; frame < 16; frame++)
+      send_command(opener(path_r, 8'(8'h20 + frame % 8), next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    rx_idle(1);
+    wait_words_sent(64);
+    wait_cycles(30);
+    for (int frame = 0; frame < 40; frame++) begin
+      command = opener(path_s, 8'(8'h40 + frame), next_ox++, 1'b1);
+      command.closing = 1'b1;
+      send_command(command, frame < 16 ? ADMIT : DROP_FULL, 0, 1'b1, 1'b0);
+    end
+    rx_idle(1);
+    wait_cycles(100);
+    drain_hold = 1'b0;
+    drain();
+
+    // The buffer fills with long frames before the slots do
+    $display("frames: frame buffer full");
+    drain_hold = 1'b1;
+    wait_words_sent(words_sent + 64);
+    wait_cycles(30);
+    for (int frame = 0; frame < 5; frame++) begin
+      command = opener(path_r, 8'(8'h30 + frame), next_ox++, 1'b1);
+      command.length = 267;
+      command.closing = 1'b1;
+      send_command(command, frame < 3 ? ADMIT : DROP_FULL, 0, 1'b0, 1'b0);
+    end
+    wait_cycles(50);
+    drain_hold = 1'b0;
+    fabric_buffer = 1023;
+    drain();
+    read_counters();
+  endtask
+
+  // Run 11: memory BIST entry in mid-frame, and credit after BIST
+
+  task automatic test_bist_entry();
+    bit [15:0] ox_id;
+    int index;
+    command_t command;
+    bit [63:0] words[$];
+    int sent_before;
+
+    standard_setup();
+    open_exchange(path_p, 8'h12, ox_id, index);
+
+    // Start memory BIST in the middle of a 267-word frame
+    $display("bist_entry: BIST start in mid-frame");
+    tap_instruction(IR_MBIST_CTRL);
+    command = follower(path_p, 8'h12, ox_id, 16'(index), IU_DATA, 1'b0);
+    command.length = 267;
+    build_command(command, words);
+    fork
+      send_frame(words);
+      begin
+        wait_cycles(40);
+        bist_requested = 1'b1;
+        begin
+          bit [127:0] captured;
+          tap_data(128'h1, 2, captured);
+        end
+        $display("bist_entry: start shifted in at cycle %0d", cycle);
+      end
+    join
+    for (int frame = 0; frame < 3; frame++)
+      send_command(opener(path_q, 8'h13, next_ox++, 1'b1), DROP_IDLE);
+    bist_wait_done();
+    bist_check_status();
+    wait_ready(4000);
+    send_command(opener(path_p, 8'h12, next_ox++, 1'b1));
+    drain();
+    standard_paths();
+    open_exchange(path_p, 8'h12, ox_id, index);
+    send_follower(path_p, 8'h12, ox_id, index, IU_DATA, 1'b1);
+    drain();
+    read_counters();
+
+    // 64 credits held while idle, then BIST: only credit granted after the rise may be used
+    $display("bist_entry: credits held across BIST");
+    fabric_buffer = 64;
+    wait_cycles(200);
+    if (credits_granted - words_sent != 64)
+      mismatch($sformatf("fabric shows %0d credits held, expected 64", credits_granted - words_sent));
+    bist_start();
+    grant_budget = 8;
+    bist_wait_done();
+    wait_ready(4000);
+    standard_paths();
+    sent_before = words_sent;
+    for (int frame = 0; frame < 4; frame++)
+      send_command(opener(path_r, 8'(8'h14 + frame), next_ox++, 1'b1));
+    wait_cycles(300);
+    if (words_sent > 8)
+      mismatch($sformatf("%0d words sent after BIST on 8 credits", words_sent));
+    grant_budget = -1;
+    fabric_buffer = 1023;
+    drain();
+    read_counters();
+  endtask
+
+  // Run selection
+
+  bit test_go = 1'b0;
+  bit test_finished = 1'b0;
+
+  // Give each run its own process to keep the generated functions small enough to compile quickly
+  `define GALLEY_RUN(name, body) \
+    initial begin \
+      wait (test_go); \
+      if (test_name == name) begin \
+        body; \
+        test_finished = 1'b1; \
+      end \
+    end
+
+  `GALLEY_RUN("workload", test_workload())
+  `GALLEY_RUN("bist", test_bist())
+  `GALLEY_RUN("core_reset", test_core_reset())
+  `GALLEY_RUN("ring_reset", test_ring_reset())
+  `GALLEY_RUN("tap_reset", test_tap_reset())
+  `GALLEY_RUN("random", test_random())
+  `GALLEY_RUN("ring_tables", test_ring_tables())
+  `GALLEY_RUN("exchanges", test_exchanges())
+  `GALLEY_RUN("frames", test_frames())
+  `GALLEY_RUN("bist_entry", test_bist_entry())
+
+  initial begin
+    string missing;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    generator = new(seed);
+    $display("bench: test %s seed %0d", test_name, seed);
+    if (!(test_name inside {"workload", "bist", "core_reset", "ring_reset", "tap_reset", "random", "ring_tables",
+                            "exchanges", "frames", "bist_entry"}))
+      finish_bench($sformatf("unknown test %s", test_name));
+    start_up();
+    test_go = 1'b1;
+    wait (test_finished);
+    drain();
+    if (!scoreboard_settled(missing))
+      mismatch($sformatf("end of run: %s", missing));
+    $display("bench: %0d frames sent, %0d fabric frames and %0d status requests checked, %0d ring operations",
+             frames_sent, observed_fabric.size(), observed_status.size(), ring_ops_done);
+    finish_bench("");
+  end
