@@ -247,8 +247,8 @@ Frame admission
 
 A frame is admitted at its first word only if the frame buffer has at least 267 free words of its 1,024, one
 of the 16 frame slots is free, and the block is admitting (not in reset, table sweep or memory BIST). A frame
-that is not admitted is dropped whole, before any unit sees it, and counted (register 0x0041 when the buffer or
-the slots are full, 0x0042 when the block is not admitting). A dropped frame never changes any table. A slot
+that is not admitted is dropped whole, before any unit sees it, and counted (register 0x0042 when the block is not
+admitting, else 0x0041 when the buffer or the slots are full). A dropped frame is never counted as cut. A dropped frame never changes any table. A slot
 is held from the frame's first word until steering has sent or skipped its last word.
 
 A frame longer than 267 words is cut at 267. Its 267th word becomes its last word, that word's byte
@@ -271,7 +271,8 @@ frame and is decided from its logical path, its exchange and its device, in this
 2. Exchange, for a frame that does not open one. A frame with RX_ID 0xFFFF is looked up in the opening table
    by (L, OX_ID). Any other RX_ID is the exchange index X. The exchange is unknown, and the decision out of
    order with code 0x12, if the opening table has no entry, if RX_ID is not below `EXCHANGES` (512), if
-   exchange X is not open, or if it is open on another logical path or another device index. Then SEQ_CNT
+   exchange X is not open, or if it is open on another logical path, another device index or an OX_ID that
+   differs in bits 10:0. Then SEQ_CNT
    must equal the exchange's next sequence count (code 0x11 if not). Then a command IU must carry the
    exchange's CCW number plus one and a non-command IU the exchange's CCW number (code 0x10 if not).
 3. Device. The device state gives the decision:
@@ -300,7 +301,8 @@ frame and is decided from its logical path, its exchange and its device, in this
    not end its sequence), and code 0x04 if the device already counts 15 open exchanges.
 
 A frame opens an exchange when F_CTL bit 21 is set, SEQ_CNT is 0 and RX_ID is 0xFFFF. Other frames with RX_ID
-0xFFFF belong to an exchange's first sequence.
+0xFFFF belong to an exchange's first sequence. An opening frame whose (L, OX_ID) already has an opening-table
+entry takes that entry over. The older exchange stays open and is reached by its RX_ID.
 
 Accepted and reconnected frames are forwarded on the fabric link, with the exchange index written into RX_ID
 (bits 47:32 of word 2, the index zero-extended to 16 bits). Busy, out-of-order and path-miss frames are not
@@ -339,10 +341,11 @@ Only accepted and reconnected FICON frames, ring operations and exchange time-ou
      -
      - masked change, see Registers
 
-When a device's count falls to zero, the device is released: its whole state word becomes 0. A count never
-falls below zero, so a closing IU on a free device leaves it free. An opening frame whose F_CTL bit 19 is
-clear gets an opening-table entry (L, OX_ID, X), which is freed when an accepted frame of that exchange has
-F_CTL bit 19 set, or when the exchange is freed. Freeing an exchange also frees its opening-table entry.
+A decrement that leaves the count at zero releases the device: its whole state word becomes 0. This holds
+also when the count was already zero (a state that only a ring write can make). A closing IU on a free device
+leaves it free. An accept on a free device starts from a zero state word, so waiting is clear. An opening frame whose F_CTL bit 19 is
+clear gets an opening-table entry (L, OX_ID, X), which is freed when an accepted or reconnected frame of that
+exchange has F_CTL bit 19 set, or when the exchange is freed. Freeing an exchange also frees its opening-table entry.
 
 Exchange ages
 -------------
@@ -350,8 +353,9 @@ Exchange ages
 Each open exchange has an age of 0 to 2. An accepted or reconnected frame of the exchange sets it to 0. Every
 `AGE_PERIOD` core cycles (register 0x0002, 0 stops ageing) every open exchange ages by one, and one that
 reaches 2 is timed out: it is freed, its device count falls by one as above, and the time-out is counted
-(0x004A). A time-out therefore comes between one and two periods after the exchange's last frame, plus up to
-`EXCHANGES` decide slots while several exchanges time out together.
+(0x004A). A time-out takes effect only if the exchange's age is still 2 when its decide slot comes. A time-out
+therefore comes between one and two periods after the exchange's last frame, plus about 12 cycles for each
+exchange that times out at the same time, and more while frames take the decide slots.
 
 Device index and exchange counts
 --------------------------------
@@ -388,12 +392,15 @@ it holds a credit, and each word sent uses one. While `fab_ready` is low the blo
 `fab_credit`. When `fab_ready` falls, the fabric drops any frame that has not reached `fab_eof`.
 
 A forwarded frame leaves as a burst of its words in order, with `fab_sof` on the first and `fab_eof` on the
-last, and `fab_valid` low only while credits are missing or the frame's next word has not arrived yet.
+last, and `fab_valid` low only while credits are missing, or while neither the word after the next one nor
+the frame's end has arrived (so that a cut can still mark the last word). `fab_sof` and `fab_eof` are low
+while `fab_valid` is low.
 `fab_be` is 0xFF on every word but the last, which carries the stored byte enables (0x00 for a cut frame).
 `fab_tag` carries the decision's tag on every word. Frames leave in arrival order.
 
 With credits available and no frame ahead, an accepted frame's `fab_sof` comes 10 cycles after the cycle in
-which its word 3 was on the `rx_` pins (for a link-service frame shorter than four words, its last word). A
+which its word 3 was on the `rx_` pins (for a link-service frame shorter than four words, its last word, or
+the cycle of the `rx_sof` that cut it). A
 status request's `st_valid` comes 11 cycles after that cycle. The block sustains one decision every four
 cycles, including back-to-back frames on the same device.
 
@@ -455,7 +462,8 @@ followed by the set (bits 7:0). The set index of a key is::
    set = fold(rotate24(S_ID, s)) ^ rotate8(channel image, c) ^ rotate8(control-unit image, u)
 
 where `rotateN(x, k)` rotates the N-bit value x left by k, `fold` is the XOR of the three bytes of its
-24-bit argument, and s (modulo 24), c and u come from register 0x0001. Example: with s = 0, c = 3 and u = 7,
+24-bit argument, and s (modulo 24), c and u come from register 0x0001. Because the fold ignores the order of
+the bytes, s and s + 8 give the same sets. Example: with s = 0, c = 3 and u = 7,
 the 512 paths of S_ID 0x610400 to 0x610407, channel images 0 to 15 and control-unit images 0 to 3 fill all
 256 sets with two paths each. Changing the rotations makes loaded paths unreachable, so reload the table after
 a change.
@@ -487,8 +495,10 @@ which no word is being forwarded. Words that arrive while the response is being 
      - write only: data bits 31:16, then 15:0
      - read only: data bits 31:16, then 15:0
 
-Operations are 1 (write) and 2 (read). A request with another operation is answered with status 4 and no data
-words.
+Operations are 1 (write) and 2 (read). A request with another operation has a header and an address word, and
+is answered with status 4 in a response of two words. A read response always has four words, and its data is 0
+unless the status is 0. A request for this block that arrives while it still holds one is discarded with no
+response. The words of a response leave on consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +508,7 @@ words.
    * - 0
      - done
    * - 1
-     - refused (the operation's condition failed, counted in 0x004B)
+     - refused (a path command, device operation or exchange abort whose condition failed, counted in 0x004B)
    * - 2
      - no such register, or a write to a read-only register
    * - 3
@@ -506,7 +516,8 @@ words.
    * - 4
      - unknown operation
 
-Every register operation crosses to `core_clk` and waits there while the table sweep or memory BIST runs.
+Every register operation crosses to `core_clk` and waits there while the table sweep or memory BIST runs, except
+reads of ID and STATUS, which are answered at once. Write-only registers read 0.
 A ring operation on a table is serialized with frame decisions: it takes effect wholly before or wholly after
 each decision.
 
@@ -558,7 +569,7 @@ Registers are 32 bits wide and reset to 0 by the core reset. Unused bits read 0.
    * - 0x0014
      - PATH_RESULT
      - read
-     - bits 8:0 logical path number, bit 9 found or loaded, bit 10 refused
+     - bits 8:0 logical path number (0 unless bit 9 is set), bit 9 found or loaded, bit 10 refused
    * - 0x0020
      - DEVICE_MASK
      - read, write
@@ -578,7 +589,7 @@ Registers are 32 bits wide and reset to 0 by the core reset. Unused bits read 0.
    * - 0x0024
      - DEVICE_RESULT
      - read
-     - the device state before the last device operation
+     - the device state read by the last device operation, also when it was refused
    * - 0x0030
      - EXCHANGE_ABORT
      - write
@@ -657,11 +668,12 @@ least significant bit first.
      - 32 bits, 0x10F3C001 (manufacturer code 0 until the chip assigns one)
    * - MBIST_CTRL
      - 0b1000
-     - 2 bits. Captures bit 0 running and bit 1 done. A 1 shifted into bit 0 starts a run at Update-DR.
+     - 2 bits. Captures bit 0 running and bit 1 done. A 1 shifted into bit 0 starts a run at Update-DR. After a
+       start, done reads 0, and running can read 0 for a few `tck` cycles until the core has taken the start.
    * - MBIST_STATUS
      - 0b1001
      - 122 bits, captured: bit 0 done, bit 1 all passed, then for macro m (0 to 11) bit 2 + 10m failed and
-       bits 11 + 10m to 3 + 10m the first failing address
+       bits 11 + 10m to 3 + 10m the first failing address (0 for a macro that passed)
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit, captures 0
@@ -671,11 +683,12 @@ macro's address has 8 bits, and its bit 8 reads 0.
 
 A run starts only at a frame boundary. Admission stops, a frame still arriving is received to its end, every
 admitted frame is decided, and ring operations wait. Then the frame buffer is discarded without waiting for
-credit: `fab_ready` falls, and frames not yet sent are lost, even if accepted. The macros then run March C- (10
+credit: `fab_ready` falls, and frames not yet sent are lost, even if accepted. Status requests of frames decided
+before the discard are sent. The macros then run March C- (10
 operations per word) in two groups of six: macros 0, 2, 3, 6, 8 and 9 first, then 1, 4, 5, 7, 10 and 11. Done
 is set at the end of March C-. The block then sweeps its tables as after a reset and admits frames again.
 Every table is empty after a run, so the processors must reload the path table. A run takes about 10,300
-`core_clk` cycles. A start while a run is going on is ignored. Results stay until the next start or core
+`core_clk` cycles. A start while a run is going on, or while the core is in reset, is ignored. Results stay until the next start or core
 reset.
 
 Table sweep
@@ -684,7 +697,8 @@ Table sweep
 After the core reset and after every memory BIST run, the block writes every entry of the path, device and
 chain tables to empty, all macros in parallel, in 512 cycles. At its start the block also frees every exchange,
 the opening table, the ages and the frame slots, and drops its credits. During the sweep frames are dropped
-(counted in 0x0042), ring operations wait, and `fab_ready` is low.
+(counted in 0x0042), ring operations wait, and `fab_ready` is low. `fab_ready` rises within 520 cycles of
+the core's synchronized release.
 
 Resets
 ------
@@ -698,11 +712,13 @@ Each reset is asserted asynchronously and released through a synchronizer, excep
      - Effect
    * - `core_rst_n`
      - Every core register, counter, credit and frame slot is cleared, `fab_valid`, `fab_ready` and `st_valid`
-       are low, and received words are ignored without counting. A ring operation in progress is answered with
+       are low, and received words are ignored without counting, also up to three cycles after `core_rst_n`
+       rises, while the synchronizer releases. A ring operation in progress is answered with
        status 3, and requests that arrive while the core is in reset are answered with status 3. After the
        release the table sweep runs. A memory BIST run in progress is stopped and its results are cleared.
    * - `ring_rst_n`
-     - The ring node clears, `ring_out_valid` is low, and ring words are ignored. An operation that has already
+     - The ring node clears, `ring_out_valid` is low, and ring words are ignored. A packet whose first word
+       arrives before the node's synchronized release is ignored to its end. An operation that has already
        reached the core is completed there, and its response is lost. Frame traffic goes on.
    * - `trst_n`
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A memory BIST run in progress goes on, and its
@@ -727,7 +743,8 @@ Where requests meet
    * - exchange time-out against a frame of that exchange
      - free order: the frame is either accepted (and the exchange stays open) or unknown
    * - ring write of CONFIG against frames
-     - frames whose header is parsed after the write completes use the new value
+     - frames whose header is parsed after the write completes use the new value, and frames parsed shortly
+       before it may use either
    * - core reset in mid-frame
      - the frame is lost, words after the release are ignored until the next `rx_sof`
    * - memory BIST start in mid-frame
