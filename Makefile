@@ -1,0 +1,151 @@
+# GALLEY-FRC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+BLOCK ?= galley_frc
+DESIGN_JSON ?= design.json
+THREADS ?= 4
+EXCHANGES ?=
+
+include flow/$(BLOCK)/config.mk
+
+BUILD ?= build/flow/$(BLOCK)$(if $(EXCHANGES),-exchanges$(EXCHANGES))
+LOGS := $(BUILD)/logs
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+PLACED_ODB := $(BUILD)/5_place.odb
+export BUILD DESIGN_JSON THREADS EXCHANGES
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+PROGRESS := { grep --line-buffered -E '^(flow|synth|floorplan|io|pdn|check|report|FAIL)' || true; }
+STAMP := flow/lib/stamp.sh
+CONFIG := flow/$(BLOCK)/config.mk
+SETUP := flow/lib/setup.tcl $(CONFIG) $(SETTINGS)
+
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+RTL_INCLUDES := $(foreach dir,$(shell jq -r '.inc[]?' $(DESIGN_JSON)),$(wildcard $(dir)/*))
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+.PHONY: synth floorplan pdn global-place place reports picture ci-flow check-floorplan clean-flow FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+global-place: $(BUILD)/4_gplace.odb
+place: $(BUILD)/5_place.odb reports picture
+reports: $(foreach mode,$(REPORT_MODES),$(BUILD)/reports/timing_placed_$(mode).txt)
+picture: $(BUILD)/$(BLOCK)_placed.png
+
+$(LOGS):
+	@mkdir -p $@
+
+# Stamps: each holds the hashes of a stage's inputs and changes only with their content
+$(BUILD)/1_synth.stamp: FORCE | $(LOGS)
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) flow/lib/synth.tcl $(CONFIG) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(ABC_SCRIPT) \
+	  -- "EXCHANGES=$(EXCHANGES)" "$$(yosys -V)"
+
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $< flow/lib/floorplan.tcl $(SETUP) $(FLOORPLAN_TCL) $(IO_TCL) $(KIT_VIEWS) $(LAYER_RC) -- "$$(openroad -version)"
+
+$(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/lib/pdn.tcl $(SETUP) $(PDN_TCL) -- "$$(openroad -version)"
+
+$(BUILD)/4_gplace.stamp: $(BUILD)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/lib/global_place.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+
+$(BUILD)/5_place.stamp: $(BUILD)/4_gplace.odb FORCE
+	@$(STAMP) $@ $< flow/lib/detail_place.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+
+$(BUILD)/6_report.stamp: $(BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/lib/report.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+
+$(BUILD)/6_picture.stamp: $(BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_place.def flow/lib/picture.py $(CONFIG)
+
+# Stages
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@echo "flow: synthesis of $(BLOCK) from $(DESIGN_JSON)$(if $(EXCHANGES), with EXCHANGES = $(EXCHANGES))"
+	@start=$$(date +%s); yosys -q -l $(LOGS)/1_synth.log -c flow/lib/synth.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: synthesis, see $(LOGS)/1_synth.log"; exit 1; }; \
+	  echo "flow: synthesis took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	@echo "flow: floorplan"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/2_floorplan.log flow/lib/floorplan.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: floorplan, see $(LOGS)/2_floorplan.log"; exit 1; }; \
+	  echo "flow: floorplan took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
+	@echo "flow: power grid"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/3_pdn.log flow/lib/pdn.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: power grid, see $(LOGS)/3_pdn.log"; exit 1; }; \
+	  echo "flow: power grid took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/4_gplace.odb: $(BUILD)/4_gplace.stamp
+	@echo "flow: global placement"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/4_gplace.log flow/lib/global_place.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: global placement, see $(LOGS)/4_gplace.log"; exit 1; }; \
+	  echo "flow: global placement took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
+	@echo "flow: repair and detailed placement"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/5_place.log flow/lib/detail_place.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: detailed placement, see $(LOGS)/5_place.log"; exit 1; }; \
+	  echo "flow: detailed placement took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/5_place.def: $(BUILD)/5_place.odb
+
+$(foreach mode,$(REPORT_MODES),$(BUILD)/reports/timing_placed_$(mode).txt): $(BUILD)/reports/timing_placed_%.txt: $(BUILD)/6_report.stamp
+	@REPORT_MODE=$* $(OPENROAD) -log $(LOGS)/6_report_$*.log flow/lib/report.tcl | $(PROGRESS)
+
+$(BUILD)/$(BLOCK)_placed.png: $(BUILD)/6_picture.stamp
+	@echo "flow: picture of the placed layout"
+	@$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_place.def $@ 2> $(LOGS)/6_picture.log
+
+# Continuous integration: synthesis through global placement, then the constraint and layout checks
+ci-flow: $(BUILD)/4_gplace.odb
+	@start=$$(date +%s); \
+	for sdc in $(FLOW_SDC) $(MODE_SDCS); do \
+	  log=$(LOGS)/check_$$(basename $$sdc .sdc).log; \
+	  CHECK_STAGE=4_gplace CHECK_SDC=$$sdc $(OPENROAD) -log $$log flow/lib/check_constraints.tcl > /dev/null \
+	    || { grep -E '^FAIL' $$log; echo "ci-flow: FAIL: $$sdc, see $$log"; exit 1; }; \
+	  if grep -E 'not found\.|no valid objects' $$log; then echo "ci-flow: FAIL: $$sdc names objects that do not exist"; exit 1; fi; \
+	  echo "ci-flow: $$sdc: every endpoint constrained, every name and exception matched"; \
+	done; \
+	CHECK_STAGE=4_gplace $(OPENROAD) -log $(LOGS)/check_layout.log flow/lib/check_layout.tcl | $(PROGRESS) \
+	  || { echo "ci-flow: FAIL: macro placement or supply connection, see $(LOGS)/check_layout.log"; exit 1; }; \
+	echo "ci-flow: checks took $$(( $$(date +%s) - start )) s"; \
+	echo "ci-flow: PASS; placed database $(BUILD)/4_gplace.odb"
+
+# Floorplan and scan targets, shown failing first on the bad cases
+CHECK_DB ?= $(BUILD)/4_gplace.odb
+CHECK_FLOORPLAN = $(OPENROAD) -log $(LOGS)/$(1).log scripts/check_floorplan.tcl > /dev/null
+check-floorplan: $(CHECK_DB)
+	@echo "check-floorplan: bad case tests/cases/floorplan_flipped_row.tcl, which must fail"
+	@if CHECK_DB=$(CHECK_DB) SETTINGS=tests/cases/floorplan_flipped_row.tcl $(call CHECK_FLOORPLAN,check_floorplan_row); then \
+	  echo "check-floorplan: FAIL: the flipped row passed"; exit 1; \
+	fi; grep -E '^FAIL' $(LOGS)/check_floorplan_row.log | sed 's/^/check-floorplan: bad case: /'
+	@echo "check-floorplan: bad case tests/cases/floorplan_unbalanced_chains.tcl, which must fail"
+	@CHECK_DB=$(CHECK_DB) CASE_DB=$(BUILD)/floorplan_chains_case.odb $(OPENROAD) -log $(LOGS)/floorplan_chains_case.log \
+	  tests/cases/floorplan_unbalanced_chains.tcl > /dev/null; status=$$?; \
+	if [ $$status -eq 2 ]; then \
+	  echo "check-floorplan: bad chain case NOT RUN: $$(grep -h '^case:' $(LOGS)/floorplan_chains_case.log | cut -d' ' -f2-)"; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "check-floorplan: FAIL: the bad chain case could not be built, see $(LOGS)/floorplan_chains_case.log"; exit 1; \
+	elif CHECK_DB=$(BUILD)/floorplan_chains_case.odb $(call CHECK_FLOORPLAN,check_floorplan_chains); then \
+	  echo "check-floorplan: FAIL: the unbalanced chains passed"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(LOGS)/check_floorplan_chains.log | sed 's/^/check-floorplan: bad case: /'; \
+	fi
+	@CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl | \
+	  grep --line-buffered -E '^(floorplan|FAIL|PASS|NOT CHECKED)'
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Targets kept in their own files: bench, model, sign-off
+-include mk/*.mk

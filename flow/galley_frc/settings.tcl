@@ -1,0 +1,69 @@
+# GALLEY-FRC floorplan settings
+
+# Outline
+# The core width is set from the first full pass; the die is 1.5 times as wide as tall.
+set core_width 2720.0
+set die_aspect 1.5
+set core_margin 10.0
+
+# Planned final area and utilization, for the floorplan check
+set planned_cell_area 955000.0
+set planned_utilization 53.0
+set utilization_tolerance 2.0
+set area_growth_after_placement 1.175
+
+# Spines and channels
+set spine_width 170.0
+set north_channel_share 0.5
+set minimum_channel 80.0
+
+# Macro rows, north to south: name, orientation, edge and wrapper instances west to east
+# R0 has the macro pins on its lower edge and MX on its upper edge, so every pin edge faces a channel.
+# The word gap splits a row into a western group and an eastern group.
+set macro_rows {
+  north        R0 top    {u_pt0 u_dt0 u_dt1}
+  centre_upper MX centre {u_pt1 u_dt2 u_dt3}
+  centre_lower R0 centre {u_fb0 u_fb1 gap u_ct0}
+  south        MX bottom {u_fb2 u_fb3 gap u_ct1}
+}
+
+# Keep-outs around each macro: rows cut all round, and a deeper blockage along the pin edge
+set macro_halo 10.0
+set pin_edge_keepout 40.0
+set centre_row_gap 3.78
+
+# Routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Pins: interface, edge, layer, range along the edge as fractions, and port patterns
+# Scan ports stand in three groups at the feet of the spines and in the south gap.
+set pin_groups {
+  receive      west  Metal3 {0.14 0.48} {rx_valid rx_sof rx_eof rx_be[*] rx_data[*]}
+  status       west  Metal3 {0.52 0.86} {st_valid st_data[*]}
+  fabric       east  Metal3 {0.14 0.86} {fab_valid fab_sof fab_eof fab_be[*] fab_tag[*] fab_data[*] fab_ready fab_credit}
+  scan_west    south Metal2 {west_spine} {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
+  south_gap    south Metal2 {south_gap} {ring_in_valid ring_in_data[*] ring_clk ring_rst_n scan_en test_mode scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] core_clk core_rst_n scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] tck trst_n tms tdi tdo tdo_en ring_out_valid ring_out_data[*]}
+  scan_east    south Metal2 {east_spine} {scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
+}
+set pin_pitch 1.92
+
+# Power grid
+set rail_width 0.44
+set top1_width 2.2
+set top1_pitch 75.6
+set top2_width 2.2
+set top2_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set feed_points_per_edge 5
+
+# Placement
+set placement_density 0.62
+
+# Scan targets
+set scan_chains 16
+set scan_balance_pct 1.0
+set scan_wire_per_flop 25.0
