@@ -59,6 +59,17 @@ supplies the state. Ring operations and exchange time-outs take a free slot at c
 read, bypass and decide, so every table change is serialized with the frames. The chain tracker has the same
 kind of bypass over its own read-to-write distance.
 
+An opening frame takes its exchange index at the decide stage, from a next free index that is searched ahead
+and also sees indexes freed in the last three decisions. An earlier plan set the allocation bit at cycle 1 and
+cleared it at cycle 9 for a refused opener. The pipeline model (`make model`) showed that this breaks the rule
+that every decision sees every earlier change: a frame that names an index reserved by a later opener was
+accepted, and an opener missed an index freed by a time-out or a closing IU just before its decision and was
+answered busy. Allocating at the decision leaks no index, because a refused opener never holds one.
+
+The chain entry keeps bits 10:0 of the opener's OX_ID, because the 64-bit entry has no room for all 16. A stale
+frame that names a reused exchange index is therefore refused unless its OX_ID matches the new exchange's in
+those 11 bits.
+
 Memories
 --------
 
@@ -97,6 +108,129 @@ cell next to the pin edge, which the size and area budgets include.
 `EXCHANGES` in `galley_pkg` sets the number of open exchanges (512 as planned, 256 to 1,024 allowed). It moves
 the allocation bitmap, the ages and their encoders, about three flip-flops an exchange. At 1,024 the chain table
 needs four macros, and that value is taken only once a 14-macro floorplan has been placed at 53%.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - capture
+     - bist
+   * - `core_clk`
+     - 8.333 ns
+     - 50 ns
+     - 50 ns
+     - 8.333 ns
+   * - `ring_clk`
+     - 40 ns
+     - 50 ns
+     - 50 ns
+     - 40 ns
+   * - `tck`
+     - 50 ns
+     - 50 ns
+     - 50 ns
+     - 50 ns
+
+In func and bist the three clocks are asynchronous to each other. In shift and capture the tester drives
+`core_clk` and `ring_clk` from one 20 MHz source, so the constraints time them together, while `tck` stays
+asynchronous. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock in every mode. Shift holds
+`scan_en` and `test_mode` at 1, capture holds `scan_en` at 0 and `test_mode` at 1, and func and bist hold both at
+0. Bist also holds the macros' BIST enables at 1. Every mode closes at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation, and hold closes at the fast corner (1.32 V, -40 C) too.
+
+The domains meet only in three places, each through `sync_2ff`: the ring bridge's request and acknowledge
+(the request data is held in `ring_clk` registers until the acknowledge returns), the BIST start from the TAP,
+and the BIST done and running flags back to `tck` (the result vector is stable once done is seen). The
+constraints bound each crossing with a maximum delay and no hold check.
+
+`core_rst_n` and `ring_rst_n` are released through `reset_sync`, which `test_mode` bypasses so that the tester
+drives each reset directly. `trst_n` resets the TAP directly, so the TAP leaves Test-Logic-Reset on the same
+`tck` edge as the chip's other TAPs.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, wider than tall. With 1.69 mm2 of macros and about 0.63 mm2 of final cells at 53%
+utilization the core is about 4.4 mm2, roughly 2,560 by 1,710 um. The final cell area of the first full pass
+sets the outline at RTL freeze, because the clock tree and repair add 15 to 20% to the placed cells.
+
+The macros stand in four rows, with their pin edges facing two logic channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - West to east
+   * - north, against the core's top edge
+     - R0 (pins on the lower edge)
+     - PT0, DT0, DT1
+   * - centre, upper
+     - MX (pins on the upper edge)
+     - PT1, DT2, DT3
+   * - centre, lower
+     - R0
+     - FB0, FB1, CT0
+   * - south, against the core's bottom edge
+     - MX
+     - FB2, FB3, a gap for the south pins, CT1
+
+The two centre rows stop short of the west and east edges, which leaves a west and an east spine of about 170 um
+joining the two channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic
+   * - west spine
+     - receive registers, admission, header parser, status output registers
+   * - north channel
+     - path lookup at its west end, device-state engine among DT0 to DT3
+   * - south channel
+     - frame-buffer control at its west end, chain tracker and exchange state at its east end, ring node, TAP,
+       BIST controller and counters near the south pin gap
+   * - east spine
+     - steering, frame-head prefetch, credits, fabric registers
+
+Receive and status ports are on the west edge (124), fabric ports on the east (85), and ring, TAP, scan, core
+clock and reset on the south (78). The scan ports stand in three groups at the foot of the west spine, in the
+centre gap and at the foot of the east spine. A status request travels about 2.9 mm from the east spine back to
+the west edge through one transport register. The 5.4 ns fabric budgets leave about 2.7 ns inside the block, so
+every fabric port has a register within a few hundred micrometres of its pin and no logic between.
+
+The device-table banks are about 1,100 um apart, so the decide path (about 4.8 ns of 8.08 ns) registers each
+bank's read data next to its macro and selects late.
+
+Power
+-----
+
+Metal1 carries the cell rails. Metal5 straps run over the macros and join their Metal4 pins (VDD!, VDDARRAY!,
+VSS!). TopMetal1 straps run north to south and TopMetal2 straps east to west. Supply enters at five TopMetal2
+taps per rail, spread along the north and south edges, three on one edge and two on the other, alternating
+between the rails. Signals use Metal1 to Metal5 only. Static IR drop must stay under 2% of 1.2 V per rail at
+1.25 times the power of sustained back-to-back command frames, which is 1.6% at the workload's own power. The
+drop during memory BIST is reported too, because BIST runs six macros at once.
+
+Test
+----
+
+Every flip-flop except the TAP's own is on one of 16 scan chains (`scan_in[15:0]`, `scan_out[15:0]`), of equal
+length within 1%, ordered by placement. A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one
+clock domain to another, and no chain ends on a synchronizer's first stage. Flip-flops are mux-D scan cells.
+Clock gates are sg13g2_slgcp_1 with the test enable on `scan_en`. Scan connections must average at most 25 um
+a flip-flop, port wiring included. The port wiring alone takes about 8 um a flip-flop even with the three port
+groups, so the rest must average about 17 um, and the logic stays compact near the macros' pins.
+
+Memory BIST runs on `core_clk` at 120 MHz. Each macro has a collar next to its pins with its own March C-
+sequencer (10N operations), the compare on the registered read data, a sticky fail flag and the first failing
+address. The controller runs the collars in two groups of six, so that the macros' BIST power stays near the
+functional workload's. A full run takes about 10,300 `core_clk` cycles, about 1,700 `tck` cycles.
 
 Units and their interfaces
 --------------------------

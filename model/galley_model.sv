@@ -95,6 +95,7 @@ package galley_model;
   typedef struct packed {
     int path;
     int device;
+    bit [15:0] ox_id;
     bit [15:0] next_sequence;
     bit [15:0] ccw;
     longint last_time;
@@ -127,11 +128,13 @@ package galley_model;
     bit cut;
     bit ended_by_sof;
     longint word_cycle[$];
+    longint end_cycle;
     longint arrival;
     admission_t admission;
     bit complete;
 
-    // What the pins showed of the frame, kept for the bench's admission guard
+    // What the pins showed of the frame, kept for the bench's admission guard and timing checks
+    frame_c previous;
     int outcome;
     longint done_cycle;
     bit fabric_may_be_lost;
@@ -169,7 +172,6 @@ package galley_model;
     bit [31:0] path_image;
     bit [31:0] path_data;
     bit [31:0] path_result;
-    bit [31:0] path_result_care;
     bit [31:0] device_mask;
     bit [31:0] device_value;
     bit [31:0] device_condition;
@@ -202,7 +204,6 @@ package galley_model;
       twin.path_image = path_image;
       twin.path_data = path_data;
       twin.path_result = path_result;
-      twin.path_result_care = path_result_care;
       twin.device_mask = device_mask;
       twin.device_value = device_value;
       twin.device_condition = device_condition;
@@ -218,6 +219,51 @@ package galley_model;
       twin.fabric_expected = fabric_expected;
       twin.status_expected = status_expected;
       return twin;
+    endfunction
+
+    // Same tables, registers and expected outputs, so that either copy stands for both
+    function bit same_as(galley_model other);
+      if (config_word != other.config_word || age_period != other.age_period || age_start != other.age_start ||
+          path_source != other.path_source || path_image != other.path_image || path_data != other.path_data ||
+          path_result != other.path_result || device_mask != other.device_mask ||
+          device_value != other.device_value || device_condition != other.device_condition ||
+          device_result != other.device_result || next_number != other.next_number)
+        return 0;
+      if (counters != other.counters)
+        return 0;
+      if (exchanges.num() != other.exchanges.num() || index_of.num() != other.index_of.num() ||
+          number_at.num() != other.number_at.num() || opening.size() != other.opening.size() ||
+          fabric_expected.size() != other.fabric_expected.size() ||
+          status_expected.size() != other.status_expected.size())
+        return 0;
+      foreach (exchanges[number])
+        if (!other.exchanges.exists(number) || exchanges[number] != other.exchanges[number])
+          return 0;
+      foreach (index_of[number])
+        if (!other.index_of.exists(number) || index_of[number] != other.index_of[number])
+          return 0;
+      foreach (number_at[index])
+        if (!other.number_at.exists(index) || number_at[index] != other.number_at[index])
+          return 0;
+      foreach (opening[entry])
+        if (opening[entry] != other.opening[entry])
+          return 0;
+      foreach (fabric_expected[position])
+        if (fabric_expected[position].frame != other.fabric_expected[position].frame ||
+            fabric_expected[position].tag != other.fabric_expected[position].tag ||
+            fabric_expected[position].exchange != other.fabric_expected[position].exchange)
+          return 0;
+      foreach (status_expected[position])
+        if (status_expected[position].frame != other.status_expected[position].frame ||
+            status_expected[position].data != other.status_expected[position].data)
+          return 0;
+      foreach (devices[index])
+        if (devices[index] != other.devices[index])
+          return 0;
+      foreach (paths[way, set])
+        if (paths[way][set] != other.paths[way][set])
+          return 0;
+      return 1;
     endfunction
 
     // Clear tables only, as the sweep after memory BIST does
@@ -239,7 +285,6 @@ package galley_model;
       path_image = '0;
       path_data = '0;
       path_result = '0;
-      path_result_care = '1;
       device_mask = '0;
       device_value = '0;
       device_condition = '0;
@@ -287,11 +332,11 @@ package galley_model;
       return -1;
     endfunction
 
+    // A count already at zero also releases the device
     function void release_count(int device);
       bit [31:0] state = devices[device];
-      if (state[28:25] == 0)
-        return;
-      state[28:25] = state[28:25] - 1;
+      if (state[28:25] != 0)
+        state[28:25] = state[28:25] - 1;
       if (state[28:25] == 0)
         state = '0;
       devices[device] = state;
@@ -312,6 +357,11 @@ package galley_model;
           opening.delete(entry);
       end while (entry >= 0);
       release_count(device);
+    endfunction
+
+    function bit exchange_matches(int number, int path, int device, bit [15:0] ox_id);
+      exchange_t exchange = exchanges[number];
+      return exchange.path == path && exchange.device == device && exchange.ox_id[10:0] == ox_id[10:0];
     endfunction
 
     function int number_of_index(int index);
@@ -342,7 +392,7 @@ package galley_model;
     endfunction
 
     function longint timeout_latest(int number);
-      return age_base(number) + 2 * longint'(age_period) + 24 + 4 * open_count();
+      return age_base(number) + 2 * longint'(age_period) + 24 + 12 * open_count();
     endfunction
 
     // Free every exchange that has certainly timed out by core cycle now
@@ -487,7 +537,11 @@ package galley_model;
         end else if (rx_id < EXCHANGES) begin
           number = number_of_index(rx_id);
         end
-        if (number < 0 || exchanges[number].path != path || exchanges[number].device != device) begin
+
+        // Test the number apart, since reading a missing key would add it
+        if (number >= 0 && !exchange_matches(number, path, device, ox_id))
+          number = -1;
+        if (number < 0) begin
           counters[CNT_ORDER]++;
           expect_status(frame, ORDER_UNKNOWN);
           return OUT_OF_ORDER;
@@ -542,9 +596,15 @@ package galley_model;
       end
 
       // Table changes
+      if (decision == ACCEPT && !state[0])
+        state = '0;
       if (opener) begin
         number = next_number++;
-        exchanges[number] = '{path: path, device: device, next_sequence: 16'd1, ccw: ccw, last_time: now};
+        exchanges[number] = '{path: path, device: device, ox_id: ox_id, next_sequence: 16'd1, ccw: ccw,
+                              last_time: now};
+        entry = opening_find(path, ox_id);
+        if (entry >= 0)
+          opening.delete(entry);
         if (!f_ctl[19])
           opening.push_back('{path: path, ox_id: ox_id, exchange: number});
         if (!state[0]) begin
@@ -618,7 +678,6 @@ package galley_model;
             way = 1;
           else begin
             path_result = 32'h400;
-            path_result_care = 32'h600;
             return refuse();
           end
           entry.valid = 1'b1;
@@ -630,21 +689,17 @@ package galley_model;
           entry.unit_slot = path_data[18:16];
           paths[way][set] = entry;
           path_result = 32'h200 | (way * 256 + set);
-          path_result_care = '1;
         end
         2'd2: begin
           if (found < 0) begin
             path_result = 32'h400;
-            path_result_care = 32'h600;
             return refuse();
           end
           paths[found / 256][found % 256] = '0;
           path_result = 32'h200 | found;
-          path_result_care = '1;
         end
         2'd3: begin
           path_result = found >= 0 ? (32'h200 | found) : 32'h0;
-          path_result_care = found >= 0 ? '1 : 32'h600;
         end
         default: ;
       endcase
@@ -679,19 +734,17 @@ package galley_model;
         REG_PATH_SOURCE: answer.data = path_source;
         REG_PATH_IMAGE: answer.data = path_image;
         REG_PATH_DATA: answer.data = path_data;
-        REG_PATH_RESULT: begin
-          answer.data = path_result;
-          answer.care = path_result_care;
-        end
+        REG_PATH_RESULT: answer.data = path_result;
         REG_DEVICE_MASK: answer.data = device_mask;
         REG_DEVICE_VALUE: answer.data = device_value;
         REG_DEVICE_CONDITION: answer.data = device_condition;
         REG_DEVICE_RESULT: answer.data = device_result;
+        REG_PATH_COMMAND, REG_DEVICE_COMMAND, REG_EXCHANGE_ABORT: answer.data = '0;
         default:
           if (address >= REG_COUNTER_FIRST && address <= REG_COUNTER_LAST)
             answer.data = counters[address - REG_COUNTER_FIRST];
           else
-            answer = '{status: RING_NO_REGISTER, data: '0, care: '0};
+            answer = '{status: RING_NO_REGISTER, data: '0, care: '1};
       endcase
       return answer;
     endfunction
@@ -723,7 +776,7 @@ package galley_model;
         return write_register(request.address, request.data, now);
       if (request.operation == 4'd2)
         return read_register(request.address);
-      return '{status: RING_UNKNOWN_OP, data: '0, care: '0};
+      return '{status: RING_UNKNOWN_OP, data: '0, care: '1};
     endfunction
 
   endclass

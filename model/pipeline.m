@@ -28,8 +28,10 @@ const
   CHAIN_BYPASS: 2;
 
 -- Switches
+-- EARLY_ALLOCATION is the first plan's index reservation at cycle 1, which
+-- fails the sequential reference; the design allocates at the decide stage.
 const
-  EARLY_ALLOCATION: true;
+  EARLY_ALLOCATION: false;
   SEPARATE_RESERVATION: false;
   BREAK_BYPASS: false;
 

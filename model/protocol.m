@@ -15,10 +15,10 @@ const
   RING_BUDGET: 2;
 
 -- Switches
--- CHECK_OXID adds the proposed OX_ID match to the exchange check. The
--- specification as written has it off.
+-- CHECK_OXID is the OX_ID match of the exchange check. Turned off, it shows
+-- the stale frame that entered a reused exchange index before the check was added.
 const
-  CHECK_OXID: false;
+  CHECK_OXID: true;
   BREAK_CLOSE_COUNT: false;
 
 type
