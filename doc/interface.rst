@@ -301,8 +301,10 @@ frame and is decided from its logical path, its exchange and its device, in this
    not end its sequence), and code 0x04 if the device already counts 15 open exchanges.
 
 A frame opens an exchange when F_CTL bit 21 is set, SEQ_CNT is 0 and RX_ID is 0xFFFF. Other frames with RX_ID
-0xFFFF belong to an exchange's first sequence. An opening frame whose (L, OX_ID) already has an opening-table
-entry takes that entry over. The older exchange stays open and is reached by its RX_ID.
+0xFFFF belong to an exchange's first sequence. An accepted opening frame that gets an opening-table entry takes
+over the entry that its (L, OX_ID) already has. The older exchange stays open and is reached by its RX_ID. An
+opening frame that gets no entry leaves the opening table unchanged. A takeover also needs a free entry, so an
+opener that needs an entry while the table is full is busy (code 0x03).
 
 Accepted and reconnected frames are forwarded on the fabric link, with the exchange index written into RX_ID
 (bits 47:32 of word 2, the index zero-extended to 16 bits). Busy, out-of-order and path-miss frames are not
@@ -388,7 +390,8 @@ Fabric link
 After reset the block holds no credit. It raises `fab_ready` once it can take credits, at the end of the
 table sweep. While `fab_ready` is high the fabric returns one credit for each cycle of `fab_credit` and must
 never grant more than 1,023 credits in all beyond the words it has received. The block sends a word only while
-it holds a credit, and each word sent uses one. While `fab_ready` is low the block holds no credit and ignores
+it holds a credit, and each word sent uses one. A credit given in cycle c can pay for a word in cycle c + 3 at
+the earliest. While `fab_ready` is low the block holds no credit and ignores
 `fab_credit`. When `fab_ready` falls, the fabric drops any frame that has not reached `fab_eof`.
 
 A forwarded frame leaves as a burst of its words in order, with `fab_sof` on the first and `fab_eof` on the
@@ -398,7 +401,8 @@ while `fab_valid` is low.
 `fab_be` is 0xFF on every word but the last, which carries the stored byte enables (0x00 for a cut frame).
 `fab_tag` carries the decision's tag on every word. Frames leave in arrival order.
 
-With credits available and no frame ahead, an accepted frame's `fab_sof` comes 10 cycles after the cycle in
+With credits available and no frame ahead (a frame that is not forwarded stays ahead until steering has skipped
+its words, one word a cycle), an accepted frame's `fab_sof` comes 10 cycles after the cycle in
 which its word 3 was on the `rx_` pins (for a link-service frame shorter than four words, its last word, or
 the cycle of the `rx_sof` that cut it). A
 status request's `st_valid` comes 11 cycles after that cycle. The block sustains one decision every four
