@@ -396,6 +396,8 @@ module device_engine
     fresh.path_group = record8.path_group;
     if (free && record8.opener) begin
       base = fresh;
+    end else if (free) begin
+      base = '0;
     end else if (reconnect) begin
       base = state;
       base.owner_path = record8.path;
@@ -420,7 +422,7 @@ module device_engine
     end
   end
 
-  assign frame_write = record8.opener || record8.closing || reconnect;
+  assign frame_write = record8.opener || record8.closing || reconnect || free;
 
   // Apply a ring device operation
   assign device_allowed = !device_condition[31] || owned;

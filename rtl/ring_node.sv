@@ -111,25 +111,31 @@ module ring_node (
     end
   end
 
-  // Track the packet framing
-  always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
-    if (!ring_rst_sync_n) begin
-      word_index <= 2'd0;
-      final_index <= 2'd1;
-      packet_take <= 1'b0;
-      packet_drop <= 1'b0;
-    end else if (header) begin
+  // Track the packet framing without reset, so that a packet begun before the ring release is dropped to its
+  // end instead of having its later words taken as headers. An idle cycle brings the framing back in step.
+  always_ff @(posedge ring_clk) begin
+    if (header) begin
       word_index <= 2'd1;
       final_index <= in_final_index;
+    end else if (packet_end || !ring_in_valid) begin
+      word_index <= 2'd0;
+    end else begin
+      word_index <= word_index + 2'd1;
+    end
+  end
+
+  // Take or drop the packet's words, dropping any packet still arriving at the release
+  always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
+    if (!ring_rst_sync_n) begin
+      packet_take <= 1'b0;
+      packet_drop <= 1'b1;
+    end else if (header) begin
       packet_take <= take;
       packet_drop <= !take && !forward_header;
     end else if (packet_end || !ring_in_valid) begin
       // End the packet, also when it is cut short
-      word_index <= 2'd0;
       packet_take <= 1'b0;
       packet_drop <= 1'b0;
-    end else begin
-      word_index <= word_index + 2'd1;
     end
   end
 

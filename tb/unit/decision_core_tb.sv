@@ -389,6 +389,8 @@ module decision_core_tb;
       state[10:2] = path;
       state[18:11] = processor;
       state[24:19] = group;
+    end else if (free) begin
+      state = '0;
     end else if (reconnect) begin
       state[10:2] = path;
       state[1] = 1'b0;
@@ -869,7 +871,7 @@ module decision_core_tb;
     for (int i = 0; i < EXCHANGES; i++) begin
       if (m_open[i] && (m_ex_device[i] == 11'd8)) opened = i;
     end
-    send(frame(3, source_of(0), 8'd0, 8'd0, 8'd8, 16'h9, 16'(opened), 16'd1, 1'b0, 1'b0, 1'b1, 1'b1, 16'd1));
+    send(frame(3, source_of(0), 8'd0, 8'd0, 8'd8, 16'(m_ex_ox[opened]), 16'(opened), 16'd1, 1'b0, 1'b0, 1'b1, 1'b1, 16'd1));
     idle(3);
     send(frame(4, source_of(0), 8'd0, 8'd0, 8'd3, 16'h8889, 16'hFFFF, 16'd0, 1'b1, 1'b1, 1'b1, 1'b0, 16'd0));
     wait_decisions();
@@ -1047,8 +1049,9 @@ module decision_core_tb;
             if (m_pt_valid[w][s] && ({w[0], 8'(s)} == m_ex_path[x])) sp = int'(m_pt_key[w][s][39:16]) - 32'h610400;
           end
         end
-        h = frame(n % 16, source_of(sp), 8'(sp * 3), 8'd1, m_ex_device[x][7:0], 16'h0, rx, seq, 1'b0,
+        h = frame(n % 16, source_of(sp), 8'(sp * 3), 8'd1, m_ex_device[x][7:0], {5'(n), m_ex_ox[x]}, rx, seq, 1'b0,
                   $urandom_range(2) == 0, command, $urandom_range(3) == 0, ccw);
+        if (n % 10 == 7) h.ox_id[n % 11] ^= 1'b1;
         for (int e = 0; e < 16; e++) begin
           if (m_op_valid[e] && (m_op_exchange[e] == x)) h.ox_id = m_op_ox[e];
         end

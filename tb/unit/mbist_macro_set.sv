@@ -15,6 +15,11 @@ module mbist_macro_set
   input  logic inject
 );
 
+  // Macro numbers as in the specification: PT0, PT1, DT0 to DT3, CT0, CT1, FB0 to FB3
+  localparam int BIST_PT0 = 0;
+  localparam int BIST_DT0 = 2;
+  localparam int BIST_FB0 = 8;
+
   localparam logic [7:0] PT0_FAULT = 8'h21;
   localparam logic [8:0] CT1_FAULT = 9'h0C3;
 

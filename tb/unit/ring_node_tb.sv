@@ -336,6 +336,31 @@ module ring_node_tb;
     expect_response("read after the reset waits for the core and works", '{response_header(OP_READ, 4'd4), 16'h0000, 16'hCAFE, 16'hF00D}, 200);
     check("the old write completed first, held data intact", registers[9] == 32'h0F0FF0F0);
 
+    // The body of this write looks like a read request of register 3, which must not be taken
+    $display("ring_node_tb: packet begun before the ring release");
+    clear_logs();
+    accesses_before = accesses;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    send('{request_header(0, OP_WRITE, 4'd7), request_header(0, OP_READ, 4'd8), 16'h0003, 16'h0000});
+    collect(0, 60);
+    show_words();
+    check("packet begun before the release ignored to its end", out_words.size() == 0);
+    check("no core access for it", accesses == accesses_before);
+    send('{request_header(0, OP_READ, 4'd9), 16'h0003});
+    expect_response("next read works", '{response_header(OP_READ, 4'd9), 16'h0000, 16'hCAFE, 16'hF00D});
+
+    // A request whose header is the first word after the synchronized release is taken
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    send('{request_header(0, OP_READ, 4'd10), 16'h0003});
+    expect_response("request in the first cycle after the release answered", '{response_header(OP_READ, 4'd10), 16'h0000, 16'hCAFE, 16'hF00D});
+
     if (errors == 0) begin
       $display("PASS ring_node_tb");
     end else begin
