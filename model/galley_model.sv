@@ -114,10 +114,13 @@ package galley_model;
     bit [31:0] data;
   } ring_request_t;
 
+  // A ranged answer allows any data from low to data
   typedef struct packed {
     bit [2:0] status;
     bit [31:0] data;
     bit [31:0] care;
+    bit ranged;
+    bit [31:0] low;
   } ring_answer_t;
 
   // One received frame as it is stored, after any cut
@@ -178,6 +181,9 @@ package galley_model;
     bit [31:0] device_result;
     bit [31:0] counters[COUNTERS];
 
+    // Admission event cycles
+    longint admission_events[CNT_CUT + 1][$];
+
     path_t paths[2][SETS];
     bit [31:0] devices[DEVICES];
 
@@ -209,6 +215,7 @@ package galley_model;
       twin.device_condition = device_condition;
       twin.device_result = device_result;
       twin.counters = counters;
+      twin.admission_events = admission_events;
       twin.paths = paths;
       twin.devices = devices;
       twin.exchanges = exchanges;
@@ -290,6 +297,7 @@ package galley_model;
       device_condition = '0;
       device_result = '0;
       foreach (counters[index]) counters[index] = '0;
+      foreach (admission_events[counter]) admission_events[counter].delete();
     endfunction
 
     // Hash
@@ -435,20 +443,40 @@ package galley_model;
 
     // Admission counters
 
-    function void count_admission(frame_c frame, bit counted);
+    function void note_admission(int counter, longint at_cycle);
+      counters[counter]++;
+      admission_events[counter].push_back(at_cycle);
+    endfunction
+
+    // Count admission at the first word
+    function void count_start(frame_c frame);
       case (frame.admission)
-        ADMIT: begin
-          counters[CNT_ADMITTED]++;
-          if (frame.cut)
-            counters[CNT_CUT]++;
-        end
-        DROP_FULL: counters[CNT_DROP_FULL]++;
-        DROP_IDLE: counters[CNT_DROP_IDLE]++;
-        DROP_OR_IGNORED:
-          if (counted)
-            counters[CNT_DROP_IDLE]++;
+        ADMIT: note_admission(CNT_ADMITTED, frame.word_cycle[0]);
+        DROP_FULL: note_admission(CNT_DROP_FULL, frame.word_cycle[0]);
+        DROP_IDLE: note_admission(CNT_DROP_IDLE, frame.word_cycle[0]);
         default: ;
       endcase
+    endfunction
+
+    // Count cuts and unsure drops
+    function void count_end(frame_c frame, bit counted);
+      if (frame.admission == ADMIT && frame.cut)
+        note_admission(CNT_CUT, frame.end_cycle);
+      if (frame.admission == DROP_OR_IGNORED && counted)
+        note_admission(CNT_DROP_IDLE, frame.word_cycle[0]);
+    endfunction
+
+    // Allow any count from the request to now
+    function ring_answer_t read_admission_counter(int counter, longint requested, longint now);
+      ring_answer_t answer = '{status: RING_DONE, data: counters[counter], care: '1, ranged: 1'b1,
+                               low: counters[counter]};
+      foreach (admission_events[counter][position]) begin
+        if (admission_events[counter][position] >= requested)
+          answer.low--;
+        if (admission_events[counter][position] > now)
+          answer.data--;
+      end
+      return answer;
     endfunction
 
     // Decisions
@@ -602,11 +630,14 @@ package galley_model;
         number = next_number++;
         exchanges[number] = '{path: path, device: device, ox_id: ox_id, next_sequence: 16'd1, ccw: ccw,
                               last_time: now};
-        entry = opening_find(path, ox_id);
-        if (entry >= 0)
-          opening.delete(entry);
-        if (!f_ctl[19])
+
+        // Only an opener that keeps an entry takes over the entry of its OX_ID
+        if (!f_ctl[19] && !closing) begin
+          entry = opening_find(path, ox_id);
+          if (entry >= 0)
+            opening.delete(entry);
           opening.push_back('{path: path, ox_id: ox_id, exchange: number});
+        end
         if (!state[0]) begin
           state = '0;
           state[0] = 1'b1;
@@ -657,7 +688,7 @@ package galley_model;
 
     function ring_answer_t refuse();
       counters[CNT_REFUSED]++;
-      return '{status: RING_REFUSED, data: '0, care: '0};
+      return '{status: RING_REFUSED, data: '0, care: '0, default: '0};
     endfunction
 
     function ring_answer_t path_command(bit [1:0] command);
@@ -703,7 +734,7 @@ package galley_model;
         end
         default: ;
       endcase
-      return '{status: RING_DONE, data: '0, care: '0};
+      return '{status: RING_DONE, data: '0, care: '0, default: '0};
     endfunction
 
     function ring_answer_t device_command(bit [10:0] device);
@@ -712,7 +743,7 @@ package galley_model;
       if (device_condition[31] && !(state[0] && state[10:2] == device_condition[8:0]))
         return refuse();
       devices[device] = ((state & ~device_mask) | (device_value & device_mask)) & 32'h1FFF_FFFF;
-      return '{status: RING_DONE, data: '0, care: '0};
+      return '{status: RING_DONE, data: '0, care: '0, default: '0};
     endfunction
 
     function ring_answer_t abort_exchange(int index);
@@ -721,11 +752,11 @@ package galley_model;
         return refuse();
       free_exchange(number);
       counters[CNT_ABORT]++;
-      return '{status: RING_DONE, data: '0, care: '0};
+      return '{status: RING_DONE, data: '0, care: '0, default: '0};
     endfunction
 
-    function ring_answer_t read_register(bit [15:0] address);
-      ring_answer_t answer = '{status: RING_DONE, data: '0, care: '1};
+    function ring_answer_t read_register(bit [15:0] address, longint requested, longint now);
+      ring_answer_t answer = '{status: RING_DONE, data: '0, care: '1, default: '0};
       case (address)
         REG_ID: answer.data = ID_VALUE;
         REG_CONFIG: answer.data = config_word;
@@ -741,10 +772,12 @@ package galley_model;
         REG_DEVICE_RESULT: answer.data = device_result;
         REG_PATH_COMMAND, REG_DEVICE_COMMAND, REG_EXCHANGE_ABORT: answer.data = '0;
         default:
-          if (address >= REG_COUNTER_FIRST && address <= REG_COUNTER_LAST)
+          if (address >= REG_COUNTER_FIRST && address <= REG_COUNTER_FIRST + CNT_CUT)
+            answer = read_admission_counter(address - REG_COUNTER_FIRST, requested, now);
+          else if (address >= REG_COUNTER_FIRST && address <= REG_COUNTER_LAST)
             answer.data = counters[address - REG_COUNTER_FIRST];
           else
-            answer = '{status: RING_NO_REGISTER, data: '0, care: '1};
+            answer = '{status: RING_NO_REGISTER, data: '0, care: '1, default: '0};
       endcase
       return answer;
     endfunction
@@ -765,18 +798,18 @@ package galley_model;
         REG_DEVICE_CONDITION: device_condition = data & 32'h8000_01FF;
         REG_DEVICE_COMMAND: return device_command(data[10:0]);
         REG_EXCHANGE_ABORT: return abort_exchange(data[8:0]);
-        default: return '{status: RING_NO_REGISTER, data: '0, care: '0};
+        default: return '{status: RING_NO_REGISTER, data: '0, care: '0, default: '0};
       endcase
-      return '{status: RING_DONE, data: '0, care: '0};
+      return '{status: RING_DONE, data: '0, care: '0, default: '0};
     endfunction
 
-    function ring_answer_t ring_operation(ring_request_t request, longint now);
+    function ring_answer_t ring_operation(ring_request_t request, longint requested, longint now);
       expire(now);
       if (request.operation == 4'd1)
         return write_register(request.address, request.data, now);
       if (request.operation == 4'd2)
-        return read_register(request.address);
-      return '{status: RING_UNKNOWN_OP, data: '0, care: '1};
+        return read_register(request.address, requested, now);
+      return '{status: RING_UNKNOWN_OP, data: '0, care: '1, default: '0};
     endfunction
 
   endclass

@@ -18,11 +18,18 @@
   longint fab_ready_rise_cycle = -1;
   int fabric_frames_dropped = 0;
 
+  // Allow the 520 sweep cycles and three for the release synchronizer
+  localparam int SWEEP_LIMIT = 523;
+
   // Core reset and memory BIST as the bench arranged them
   bit reset_acted = 1'b0;
   longint core_release_cycle = -1;
   bit bist_requested = 1'b0;
   int bist_sweeps_pending = 0;
+
+  // Print every frame and status request at the pins with +frame_debug
+  bit frame_debug = 1'b0;
+  initial frame_debug = $test$plusargs("frame_debug");
 
   // Exchange indexes the processors would learn from forwarded frames, by S_ID and OX_ID
   int learned_index[bit [39:0]];
@@ -33,10 +40,11 @@
     learned_index[{observed.words[0][23:0], observed.words[2][63:48]}] = observed.words[2][47:32];
   endfunction
 
+  // Drop only the frame's words still in the fabric's buffer
   function automatic void drop_partial_frame();
     if (!fabric_in_frame)
       return;
-    fabric_words -= fabric_frame.words.size();
+    fabric_words -= fabric_frame.words.size() < fabric_words ? fabric_frame.words.size() : fabric_words;
     fabric_in_frame = 1'b0;
     fabric_frames_dropped++;
     $display("fabric: dropped a partial frame of %0d words at cycle %0d", fabric_frame.words.size(), cycle);
@@ -71,6 +79,10 @@
       if (core_release_cycle >= 0 && cycle - core_release_cycle < 512)
         mismatch($sformatf("fab_ready rose %0d cycles after the core reset, before a 512-cycle sweep",
                            cycle - core_release_cycle));
+      if (core_release_cycle >= 0 && cycle - core_release_cycle > SWEEP_LIMIT)
+        mismatch($sformatf("fab_ready rose %0d cycles after the core reset, later than the %0d allowed",
+                           cycle - core_release_cycle, SWEEP_LIMIT));
+      core_release_cycle = -1;
       if (bist_requested) begin
         bist_requested = 1'b0;
         sweep_after_bist();
@@ -79,7 +91,8 @@
     end
 
     // Credits
-    credit_history[cycle % HISTORY] = credits_granted - words_sent;
+    granted_history[cycle % HISTORY] = credits_granted;
+    sent_history[cycle % HISTORY] = words_sent;
     if (fab_ready === 1'b1) begin
       if (fab_valid === 1'b1) begin
         words_sent++;
@@ -114,6 +127,11 @@
         if (fab_tag != fabric_frame.tag)
           mismatch($sformatf("fab_tag changed from 0x%02h to 0x%02h within a frame", fabric_frame.tag, fab_tag));
         if (fab_eof) begin
+          if (frame_debug)
+            $display("fabric %0d: frame of %0d words from cycle %0d, S_ID 0x%06h OX_ID 0x%04h RX_ID 0x%04h tag 0x%02h",
+                     cycle, fabric_frame.words.size(), fabric_frame.word_cycle[0], fabric_frame.words[0][23:0],
+                     fabric_frame.words.size() > 2 ? fabric_frame.words[2][63:48] : 16'h0,
+                     fabric_frame.words.size() > 2 ? fabric_frame.words[2][47:32] : 16'h0, fabric_frame.tag);
           fabric_frame.last_be = fab_be;
           observed_fabric.push_back(fabric_frame);
           learn_exchange(fabric_frame);
@@ -128,8 +146,11 @@
     fab_ready_before = fab_ready;
 
     // Status requests
-    if (st_valid === 1'b1)
+    if (st_valid === 1'b1) begin
       observed_status.push_back('{data: st_data, cycle: cycle});
+      if (frame_debug)
+        $display("status %0d: 0x%012h", cycle, st_data);
+    end
 
     // Drain the fabric's buffer
     if (fabric_words > 0 && !drain_hold && !chance(drain_stall_percent))

@@ -163,6 +163,7 @@
       return;
     open_frame.cut = 1'b1;
     open_frame.ended_by_sof = 1'b1;
+    open_frame.end_cycle = at_cycle;
     open_frame.last_be = 8'h00;
     if (open_frame.arrival < 0)
       frame_decidable(open_frame, at_cycle);
@@ -227,6 +228,17 @@
     frame = new_frame(admission);
     receiving_frame = frame;
     frames_sent++;
+    if (frame_debug) begin
+      int slots;
+      int stored;
+      occupancy(slots, stored);
+      $display("receive %0d: frame %0d of %0d words, S_ID 0x%06h OX_ID 0x%04h RX_ID 0x%04h, %s, ", cycle + 1,
+               frame.serial, words.size(), words[0][23:0], words.size() > 2 ? words[2][63:48] : 16'h0,
+               words.size() > 2 ? words[2][47:32] : 16'h0, admission.name(), "%0d slots %0d words held", slots,
+               stored);
+      if (words.size() > 3)
+        $display("receive %0d: frame %0d words 1 and 3: 0x%016h 0x%016h", cycle + 1, frame.serial, words[1], words[3]);
+    end
     foreach (words[index]) begin
       if (index > 0 && gap_percent > 0 && chance(gap_percent))
         rx_idle(1 + random_below(3));
@@ -246,13 +258,17 @@
       if (kept < MAX_FRAME_WORDS) begin
         frame.words.push_back(words[index]);
         frame.word_cycle.push_back(pins);
+        if (kept == 0)
+          frame_started(frame);
         if (kept == 3)
           frame_decidable(frame, pins);
         if (kept == MAX_FRAME_WORDS - 1 && index < words.size() - 1) begin
           frame.cut = 1'b1;
+          frame.end_cycle = pins;
           frame.last_be = 8'h00;
           frame_finished(frame);
         end else if (index == words.size() - 1 && !leave_open) begin
+          frame.end_cycle = pins;
           frame.last_be = be;
           if (kept < 3)
             frame_decidable(frame, pins);

@@ -139,6 +139,7 @@
     int waited = 0;
     int expected_length;
     ring_answer_t answer;
+    string kind = write ? "write" : "read";
 
     if (operation == 0)
       operation = write ? 4'd1 : 4'd2;
@@ -164,8 +165,7 @@
     status = 3'd7;
     read_data = 32'h0;
     if (!response_done) begin
-      mismatch($sformatf("no ring response to %s 0x%04h within %0d ring cycles", write ? "write" : "read", address,
-                         RING_TIMEOUT_CYCLES));
+      mismatch($sformatf("no ring response to %s 0x%04h within %0d ring cycles", kind, address, RING_TIMEOUT_CYCLES));
       ring_abandoned(op);
       return;
     end
@@ -177,13 +177,16 @@
     status = response_words.size() > 1 ? response_words[1][2:0] : 3'd7;
     if (response_words.size() > 1 && response_words[1][15:3] != 0)
       mismatch($sformatf("ring status word 0x%04h has bits above the status", response_words[1]));
-    expected_length = (operation == 4'd2 && status == 0) ? 4 : 2;
-    if (response_words.size() != expected_length && !(operation == 4'd2 && response_words.size() == 4))
-      mismatch($sformatf("ring response of %0d words to %s 0x%04h with status %0d", response_words.size(),
-                         write ? "write" : "read", address, status));
+    expected_length = operation == 4'd2 ? 4 : 2;
+    if (response_words.size() != expected_length)
+      mismatch($sformatf("ring response of %0d words to operation %0d at 0x%04h with status %0d, expected %0d words",
+                         response_words.size(), operation, address, status, expected_length));
     if (response_words.size() == 4)
       read_data = {response_words[2], response_words[3]};
-    answer = '{status: status, data: read_data, care: '1};
+    if (operation == 4'd2 && status != 0 && read_data != 0)
+      mismatch($sformatf("ring read 0x%04h answered with status %0d and data 0x%08h, expected data 0", address, status,
+                         read_data));
+    answer = '{status: status, data: read_data, care: '1, default: '0};
     ring_answered(op, answer);
     ring_ops_done++;
   endtask

@@ -58,6 +58,10 @@
   localparam int DECISION_OFFSET = 8;
   localparam int HISTORY = 8192;
 
+  // Fabric link delays allowed
+  localparam int CREDIT_DELAY = 2;
+  localparam int WORD_DELAY = 12;
+
   hypothesis_c hypotheses[$];
   frame_c pending_frames[$];
   frame_c admitted_frames[$];
@@ -71,8 +75,9 @@
   frame_c open_frame = null;
   frame_c receiving_frame = null;
 
-  // Credits the block held in each cycle, for the timing checks
-  int credit_history[HISTORY];
+  // Credit history for timing checks
+  int granted_history[HISTORY];
+  int sent_history[HISTORY];
 
   // Workload figures
   longint first_output_cycle = -1;
@@ -81,17 +86,18 @@
   int max_latency = 0;
   bit measuring = 1'b0;
 
-  // Timing context of the last frame matched on the fabric link
-  longint last_fabric_eof = -1000;
-  bit previous_forwarded = 1'b1;
+  // Last admitted frame
+  frame_c last_admitted = null;
   int forks_reported = 0;
 
   function automatic void scoreboard_reset_all();
     hypothesis_c first = new();
     hypotheses.delete();
     hypotheses.push_back(first);
-    foreach (credit_history[index])
-      credit_history[index] = 0;
+    foreach (granted_history[index]) begin
+      granted_history[index] = 0;
+      sent_history[index] = 0;
+    end
   endfunction
 
   initial scoreboard_reset_all();
@@ -103,13 +109,18 @@
     frame.serial = frame_serial++;
     frame.admission = admission;
     frame.arrival = -1;
+    frame.end_cycle = -1;
     frame.done_cycle = -1;
     frame.outcome = 0;
     frame.complete = 1'b0;
     frame.fabric_may_be_lost = 1'b0;
     frame.status_may_be_lost = 1'b0;
-    if (admission == ADMIT)
+    frame.previous = null;
+    if (admission == ADMIT) begin
+      frame.previous = last_admitted;
+      last_admitted = frame;
       admitted_frames.push_back(frame);
+    end
     return frame;
   endfunction
 
@@ -119,50 +130,101 @@
       pending_frames.push_back(frame);
   endfunction
 
+  function automatic void frame_started(frame_c frame);
+    foreach (hypotheses[index])
+      hypotheses[index].model.count_start(frame);
+  endfunction
+
   function automatic void frame_finished(frame_c frame);
     int count = hypotheses.size();
     frame.complete = 1'b1;
     if (frame.admission == DROP_OR_IGNORED) begin
       for (int index = 0; index < count; index++) begin
         hypothesis_c twin = hypotheses[index].copy();
-        twin.model.count_admission(frame, 1'b1);
+        twin.model.count_end(frame, 1'b1);
         hypotheses.push_back(twin);
       end
       return;
     end
     foreach (hypotheses[index])
-      hypotheses[index].model.count_admission(frame, 1'b0);
+      hypotheses[index].model.count_end(frame, 1'b0);
+  endfunction
+
+  // Cycle by which the frames already popped had left
+  longint popped_done = 0;
+
+  // Cycle by which steering has surely left the frame, skipping a word a cycle; -1 while unknown
+  function automatic longint frame_done(frame_c frame, longint done_before);
+    if (frame.outcome == 1 || frame.outcome == 3)
+      return frame.done_cycle;
+    if (frame.outcome == 2 && done_before >= 0)
+      return (frame.done_cycle > done_before ? frame.done_cycle : done_before) + frame.words.size() + 16;
+    return -1;
   endfunction
 
   // Slot and buffer bound for the admission guard, counting a slot held until its frame has surely left
   function automatic void occupancy(output int slots, output int words);
-    longint done_before = 0;
-    bit all_done = 1'b1;
+    longint done_before;
     slots = 0;
     words = 0;
-    while (admitted_frames.size() > 0 && admitted_frames[0].done_cycle >= 0 && admitted_frames[0].done_cycle <= cycle)
+    while (admitted_frames.size() > 0) begin
+      longint done = frame_done(admitted_frames[0], popped_done);
+      if (done < 0 || done > cycle)
+        break;
+      popped_done = done;
       void'(admitted_frames.pop_front());
+    end
+    done_before = popped_done;
     foreach (admitted_frames[index]) begin
       frame_c frame = admitted_frames[index];
-      longint done = -1;
-      if (frame.outcome == 1 || frame.outcome == 3)
-        done = frame.done_cycle;
-      else if (frame.outcome == 2 && all_done)
-        done = (frame.done_cycle > done_before ? frame.done_cycle : done_before) + frame.words.size() + 16;
+      longint done = frame_done(frame, done_before);
       if (done < 0 || done > cycle) begin
         slots++;
         words += frame.words.size() > 267 ? 267 : frame.words.size();
-        if (done < 0)
-          all_done = 1'b0;
       end
-      if (done > done_before)
+      if (done < 0 || done_before < 0)
+        done_before = -1;
+      else if (done > done_before)
         done_before = done;
     end
   endfunction
 
   // Forks
 
+  // Same state and open operations
+  function automatic bit same_history(hypothesis_c first, hypothesis_c second);
+    if (first.fabric_seen != second.fabric_seen || first.status_seen != second.status_seen ||
+        first.failure != second.failure)
+      return 1'b0;
+    foreach (ring_ops[position]) begin
+      int number = ring_ops[position].number;
+      if (first.applied.exists(number) != second.applied.exists(number))
+        return 1'b0;
+      if (first.answers.exists(number) != second.answers.exists(number))
+        return 1'b0;
+      if (first.answers.exists(number) && first.answers[number] != second.answers[number])
+        return 1'b0;
+    end
+    return first.model.same_as(second.model);
+  endfunction
+
+  // Merge equal histories
+  function automatic void merge_hypotheses();
+    hypothesis_c kept[$];
+    foreach (hypotheses[index]) begin
+      bit duplicate = 1'b0;
+      foreach (kept[position])
+        if (!duplicate && same_history(kept[position], hypotheses[index]))
+          duplicate = 1'b1;
+      if (!duplicate)
+        kept.push_back(hypotheses[index]);
+    end
+    hypotheses = kept;
+  endfunction
+
   function automatic void add_hypothesis(hypothesis_c twin);
+    if (hypotheses.size() >= MAX_HYPOTHESES)
+      merge_hypotheses();
     if (hypotheses.size() >= MAX_HYPOTHESES) begin
       if (forks_reported == 0)
         mismatch("bench: more allowed orders than the scoreboard keeps");
@@ -177,7 +239,7 @@
       return;
     hypothesis.applied[op.number] = 1'b1;
     if (op.checked)
-      hypothesis.answers[op.number] = hypothesis.model.ring_operation(op.request, now);
+      hypothesis.answers[op.number] = hypothesis.model.ring_operation(op.request, op.issue_cycle, now);
   endfunction
 
   // Apply every earlier operation first, since the ring master keeps one outstanding
@@ -255,6 +317,8 @@
   function automatic bit answer_matches(ring_answer_t expected, ring_answer_t observed);
     if (expected.status != observed.status)
       return 1'b0;
+    if (expected.ranged)
+      return observed.data >= expected.low && observed.data <= expected.data;
     return ((expected.data ^ observed.data) & expected.care) == 0;
   endfunction
 
@@ -271,14 +335,19 @@
         hypothesis_c hypothesis = hypotheses[index];
         apply_ring_op(hypothesis, op, op.response_cycle);
         if (op.checked && hypothesis.failure == "" && !answer_matches(hypothesis.answers[op.number], op.observed)) begin
-          hypothesis.failure = $sformatf("ring %s 0x%04h: status %0d data 0x%08h, model status %0d data 0x%08h",
-                                         op.request.write ? "write" : "read", op.request.address,
-                                         op.observed.status, op.observed.data,
-                                         hypothesis.answers[op.number].status, hypothesis.answers[op.number].data);
+          ring_answer_t expected = hypothesis.answers[op.number];
+          string kind = op.request.write ? "write" : "read";
+          string allowed = expected.ranged ? $sformatf("0x%08h to 0x%08h", expected.low, expected.data) :
+                                             $sformatf("0x%08h", expected.data);
+          hypothesis.failure = $sformatf("ring %s 0x%04h: status %0d data 0x%08h, model status %0d data %s", kind,
+                                         op.request.address, op.observed.status, op.observed.data, expected.status,
+                                         allowed);
         end
       end
       prune_hypotheses();
       void'(ring_ops.pop_front());
+      if (hypotheses.size() > 1)
+        merge_hypotheses();
     end
   endfunction
 
@@ -347,40 +416,53 @@
       max_latency = latency;
   endfunction
 
-  // Timing rules of the fabric link, judged once on the first history
+  // Credit usable in cycle at
+  function automatic bit credit_held(longint at);
+    return granted_history[(at - CREDIT_DELAY) % HISTORY] - sent_history[at % HISTORY] >= 1;
+  endfunction
+
+  // Arrival of the next word or the end
+  function automatic longint word_ready(frame_c frame, int position);
+    if (position + 1 < frame.word_cycle.size())
+      return frame.word_cycle[position + 1];
+    return frame.end_cycle;
+  endfunction
+
+  // Cycle by which steering has surely left a frame and the ones before it; -1 while unknown
+  function automatic longint steering_done(frame_c frame, int depth);
+    if (frame == null)
+      return 0;
+    if (depth == 0)
+      return -1;
+    return frame_done(frame, frame.outcome == 2 ? steering_done(frame.previous, depth - 1) : 0);
+  endfunction
+
+  // Fabric link timing rules
   function automatic void check_fabric_timing(frame_c frame, observed_frame_c observed);
     longint sof = observed.word_cycle[0];
-    bit credit_ok = 1'b1;
-    if (!frame.ended_by_sof) begin
-      if (sof < frame.arrival + 10)
-        mismatch($sformatf("frame %0d: fab_sof %0d cycles after its last header word, before the 10 the link allows",
-                           frame.serial, sof - frame.arrival));
-      for (longint at = frame.arrival + 7; at <= frame.arrival + 10; at++)
-        if (credit_history[at % HISTORY] < 1)
-          credit_ok = 1'b0;
-      if (credit_ok && previous_forwarded && last_fabric_eof <= frame.arrival + 9 && sof != frame.arrival + 10)
-        mismatch($sformatf("frame %0d: fab_sof %0d cycles after its last header word with credit and no frame ahead",
-                           frame.serial, sof - frame.arrival));
-    end
+    longint ahead_done = steering_done(frame.previous, 4);
+    if (sof < frame.arrival + 10)
+      mismatch($sformatf("frame %0d: fab_sof %0d cycles after its last header word, before the 10 the link allows",
+                         frame.serial, sof - frame.arrival));
+    if (credit_held(frame.arrival + 10) && ahead_done >= 0 && ahead_done <= frame.arrival + 11 &&
+        sof != frame.arrival + 10)
+      mismatch($sformatf("frame %0d: fab_sof %0d cycles after its last header word with credit and no frame ahead",
+                         frame.serial, sof - frame.arrival));
 
-    // Idle cycles in mid-frame need a missing credit or a word not yet received
+    // Idle cycles in mid-frame need a missing credit, or neither the next word but one nor the end received
     for (int position = 1; position < observed.words.size(); position++) begin
       for (longint at = observed.word_cycle[position - 1] + 1; at < observed.word_cycle[position]; at++) begin
-        if (at - observed.word_cycle[0] < HISTORY - 16 && frame.word_cycle[position] <= at - 12 &&
-            credit_history[(at - 2) % HISTORY] >= 1 && credit_history[(at - 1) % HISTORY] >= 1 &&
-            credit_history[at % HISTORY] >= 1) begin
+        if (at - observed.word_cycle[0] < HISTORY - 16 && word_ready(frame, position) <= at - WORD_DELAY &&
+            credit_held(at)) begin
           mismatch($sformatf("frame %0d: fab_valid low in cycle %0d before word %0d with credit held", frame.serial,
                              at, position));
           break;
         end
       end
     end
-    last_fabric_eof = observed.word_cycle[observed.word_cycle.size() - 1];
   endfunction
 
   function automatic void check_status_timing(hypothesis_c hypothesis, frame_c frame, longint at_cycle);
-    if (frame.ended_by_sof)
-      return;
     if (at_cycle < frame.arrival + 11)
       mismatch($sformatf("frame %0d: st_valid %0d cycles after its last header word, expected 11", frame.serial,
                          at_cycle - frame.arrival));
@@ -390,7 +472,8 @@
                          at_cycle - frame.arrival));
   endfunction
 
-  function automatic void compare_hypothesis(hypothesis_c hypothesis, bit first);
+  // Record an outcome at its first match, since any history may be pruned later
+  function automatic void compare_hypothesis(hypothesis_c hypothesis);
     galley_model model = hypothesis.model;
     string reason;
 
@@ -399,9 +482,11 @@
       observed_frame_c observed = observed_fabric[hypothesis.fabric_seen];
       fabric_expect_c expected;
       if (model.fabric_expected.size() == 0) begin
-        if (pending_frames.size() == 0)
+        if (pending_frames.size() == 0) begin
           hypothesis.failure = $sformatf("a frame of %0d words on the fabric link that no admitted frame explains",
                                          observed.words.size());
+          hypothesis.fabric_seen++;
+        end
         break;
       end
       expected = model.fabric_expected[0];
@@ -414,16 +499,17 @@
       end
       if (reason != "") begin
         hypothesis.failure = reason;
+        void'(model.fabric_expected.pop_front());
+        hypothesis.fabric_seen++;
         break;
       end
       void'(model.fabric_expected.pop_front());
       hypothesis.fabric_seen++;
-      if (first) begin
+      if (expected.frame.outcome == 0) begin
         check_fabric_timing(expected.frame, observed);
         note_output(expected.frame, observed.word_cycle[0]);
         expected.frame.outcome = 1;
-        expected.frame.done_cycle = last_fabric_eof + 2;
-        previous_forwarded = 1'b1;
+        expected.frame.done_cycle = observed.word_cycle[observed.word_cycle.size() - 1] + 2;
       end
     end
 
@@ -432,8 +518,10 @@
       observed_status_t observed = observed_status[hypothesis.status_seen];
       status_expect_c expected;
       if (model.status_expected.size() == 0) begin
-        if (pending_frames.size() == 0)
+        if (pending_frames.size() == 0) begin
           hypothesis.failure = $sformatf("status request 0x%012h that no admitted frame explains", observed.data);
+          hypothesis.status_seen++;
+        end
         break;
       end
       expected = model.status_expected[0];
@@ -441,26 +529,35 @@
         void'(model.status_expected.pop_front());
         continue;
       end
+      // Report a missing or a wrong request
       if (observed.data != expected.data) begin
-        hypothesis.failure = $sformatf("frame %0d: status request 0x%012h, expected 0x%012h", expected.frame.serial,
-                                       observed.data, expected.data);
+        if (model.status_expected.size() < 2 && pending_frames.size() > 0)
+          break;
+        if (model.status_expected.size() > 1 && observed.data == model.status_expected[1].data) begin
+          hypothesis.failure = $sformatf("frame %0d: status request 0x%012h missing", expected.frame.serial,
+                                         expected.data);
+        end else begin
+          hypothesis.failure = $sformatf("frame %0d: status request 0x%012h, expected 0x%012h",
+                                         expected.frame.serial, observed.data, expected.data);
+          hypothesis.status_seen++;
+        end
+        void'(model.status_expected.pop_front());
         break;
       end
       void'(model.status_expected.pop_front());
       hypothesis.status_seen++;
-      if (first) begin
+      if (expected.frame.outcome == 0) begin
         check_status_timing(hypothesis, expected.frame, observed.cycle);
         note_output(expected.frame, observed.cycle);
         expected.frame.outcome = 2;
         expected.frame.done_cycle = observed.cycle;
-        previous_forwarded = 1'b0;
       end
     end
   endfunction
 
   function automatic void compare_all();
     foreach (hypotheses[index])
-      compare_hypothesis(hypotheses[index], index == 0);
+      compare_hypothesis(hypotheses[index]);
     prune_hypotheses();
   endfunction
 
@@ -478,6 +575,7 @@
 
   // Frames the block may lose: every frame received before a discard or a core reset that has not left yet
   function automatic void allow_loss(longint at_cycle, bit status_too);
+    last_admitted = null;
     foreach (admitted_frames[index]) begin
       frame_c frame = admitted_frames[index];
       if (frame.outcome == 0) begin

@@ -110,11 +110,16 @@
     end
   end
 
-  // Shift a register from Run-Test/Idle back to Run-Test/Idle
+  // Shift a register, ending in Run-Test/Idle
   task automatic tap_worker(input bit instruction, input bit [127:0] data_in, input int length,
                             output bit [127:0] data_out);
     bit out_bit;
     data_out = '0;
+
+    // Leave Test-Logic-Reset first, reading the tracked state at the falling edge, when it has settled
+    @(negedge tck);
+    if (tap_state == TEST_LOGIC_RESET)
+      tap_move(1'b0);
     tap_move(1'b1);
     if (instruction)
       tap_move(1'b1);
@@ -149,12 +154,22 @@
   endtask
 
   // Memory BIST through the TAP
+  longint bist_start_cycle = -1;
+
   task automatic bist_start();
     bit [127:0] captured;
+    bit running;
+    bit done;
     tap_instruction(IR_MBIST_CTRL);
     bist_requested = 1'b1;
     tap_data(128'h1, 2, captured);
+    bist_start_cycle = cycle;
     $display("tap: memory BIST started at core cycle %0d", cycle);
+
+    // Check done cleared by the start
+    bist_poll(running, done);
+    if (done)
+      mismatch("MBIST_CTRL shows done right after a start");
   endtask
 
   task automatic bist_poll(output bit running, output bit done);

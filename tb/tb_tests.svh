@@ -99,6 +99,49 @@
       mismatch($sformatf("only %0d of %0d words sent on the fabric link", words_sent, count));
   endtask
 
+  // Spend every credit the block holds
+  task automatic use_up_credit(path_info_t path, bit [7:0] device);
+    int waited = 0;
+    while ((fabric_words != 0 || credits_granted - words_sent != fabric_buffer) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(2);
+    if (fabric_buffer % 4 != 0 || credits_granted - words_sent != fabric_buffer)
+      mismatch($sformatf("fabric holds %0d words and %0d credits, expected none and %0d", fabric_words,
+                         credits_granted - words_sent, fabric_buffer));
+    drain_hold = 1'b1;
+    for (int frame = 0; frame < fabric_buffer / 4; frame++) begin
+      command_t command = opener(path, 8'(device + frame % 8), next_ox++, 1'b1);
+      command.closing = 1'b1;
+      send_command(command, ADMIT, 0, 1'b1);
+    end
+    rx_idle(1);
+    wait_words_sent(credits_granted);
+  endtask
+
+  // Check STATUS, answered in every mode
+  task automatic expect_status_register(bit [31:0] expected, string when);
+    bit [2:0] status;
+    bit [31:0] data;
+    ring_access(1'b0, REG_STATUS, 32'h0, status, data, 1'b0);
+    if (status != RING_DONE || data != expected)
+      mismatch($sformatf("STATUS %s: status %0d data 0x%08h, expected status 0 data 0x%08h", when, status, data,
+                         expected));
+    else
+      $display("ring: STATUS 0x%08h %s at cycle %0d", data, when, cycle);
+  endtask
+
+  task automatic wait_ready_low(int limit = 2000);
+    int waited = 0;
+    while (fab_ready !== 1'b0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fab_ready !== 1'b0)
+      mismatch($sformatf("fab_ready still high %0d cycles after the memory BIST start", limit));
+  endtask
+
   // An exchange that the block accepted, with the index it chose
   task automatic open_exchange(path_info_t path, bit [7:0] device, output bit [15:0] ox_id, output int index,
                                input bit end_sequence = 1'b1);
@@ -110,9 +153,17 @@
       mismatch($sformatf("opener 0x%04h from S_ID 0x%06h was not forwarded", ox_id, path.source_id));
   endtask
 
+  // Wait until every frame received so far is decided, so that the next frame is built on its outcome
+  task automatic wait_decided();
+    while (pending_frames.size() > 0)
+      @(posedge core_clk);
+  endtask
+
   task automatic send_follower(path_info_t path, bit [7:0] device, bit [15:0] ox_id, int index, bit [7:0] iu_type,
                                bit closing, int length = 4, int gap_percent = 0);
-    command_t command = follower(path, device, ox_id, index < 0 ? 16'hFFFF : 16'(index), iu_type, closing);
+    command_t command;
+    wait_decided();
+    command = follower(path, device, ox_id, index < 0 ? 16'hFFFF : 16'(index), iu_type, closing);
     command.length = length;
     send_command(command, ADMIT, gap_percent);
   endtask
@@ -206,7 +257,11 @@
 
   // Run 2: memory BIST through the TAP
 
+  // A run with its drain and polls, well short of a restarted one
+  localparam int BIST_RUN_LIMIT = 12500;
+
   task automatic test_bist();
+    bit [127:0] captured;
     bit [15:0] ox_id;
     int index;
     longint first_access;
@@ -222,19 +277,31 @@
     first_access = tck_cycle;
     rise_before = fab_ready_rise_cycle;
     bist_start();
+    wait_ready_low();
 
-    // A ring read waits for the run and the sweep
+    // Check ID and STATUS during the run
+    expect_status_register(32'h2, "during memory BIST");
+    ring_access(1'b0, REG_ID, 32'h0, status, data);
+    if (fab_ready !== 1'b0 || fab_ready_rise_cycle != rise_before)
+      mismatch("ID read not answered during memory BIST");
     side_done = 1'b0;
     fork
       begin
-        ring_access(1'b0, REG_ID, 32'h0, status, data);
+        ring_access(1'b0, REG_CONFIG, 32'h0, status, data);
         if (fab_ready_rise_cycle == rise_before)
-          mismatch("ring read answered during memory BIST");
-        $display("bist: ring read answered at cycle %0d", cycle);
+          mismatch("CONFIG read answered during memory BIST");
+        $display("bist: CONFIG read answered at cycle %0d", cycle);
         side_done = 1'b1;
       end
     join_none
+
+    // Check a second start is ignored
+    wait_cycles(4000);
+    tap_data(128'h1, 2, captured);
     bist_wait_done();
+    if (cycle - bist_start_cycle > BIST_RUN_LIMIT)
+      mismatch($sformatf("memory BIST done %0d cycles after its start, as if a second start had restarted it",
+                         cycle - bist_start_cycle));
     bist_check_status();
     $display("FIGURE bist_tck_cycles %0d", tck_cycle - first_access);
     wait_ready(4000);
@@ -262,17 +329,17 @@
     int index;
     bit [63:0] words[$];
 
+    // Keep the fabric's buffer small from the start, since credit granted cannot be taken back
+    fabric_buffer = 64;
     standard_setup();
     open_exchange(path_p, 8'h50, ox_id, index);
 
-    // Fill the fabric's buffer so that no credit is left
+    // Use up credit, four frames left behind
     $display("core_reset: filling the fabric's buffer");
-    drain_hold = 1'b1;
-    fabric_buffer = 64;
-    for (int frame = 0; frame < 20; frame++)
-      send_command(opener(path_r, 8'(8'h60 + frame), next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    use_up_credit(path_r, 8'h60);
+    for (int frame = 0; frame < 4; frame++)
+      send_command(opener(path_r, 8'(8'h68 + frame), next_ox++, 1'b1), ADMIT, 0, 1'b1);
     rx_idle(1);
-    wait_words_sent(64);
     wait_cycles(20);
     if (credits_granted != words_sent)
       mismatch($sformatf("fabric still shows %0d credits unused", credits_granted - words_sent));
@@ -307,18 +374,31 @@
       mismatch($sformatf("ring read in core reset answered with status %0d, expected 3", status_reset));
     $display("core_reset: ring answered %0d and %0d around the reset", status_during, status_reset);
 
-    // Frames and a ring read during the sweep
+    // Check registers and frames during the sweep
     side_done = 1'b0;
     fork
       begin
-        ring_access(1'b0, REG_ID, 32'h0, status_sweep, data);
+        bit [31:0] read_data;
+        expect_status_register(32'h1, "during the sweep");
+        ring_access(1'b0, REG_ID, 32'h0, status_sweep, read_data);
+        if (fab_ready !== 1'b0)
+          mismatch("ID read not answered during the sweep");
+        ring_access(1'b0, REG_CONFIG, 32'h0, status_sweep, read_data);
         if (fab_ready !== 1'b1)
-          mismatch("ring read answered before the sweep ended");
+          mismatch("CONFIG read answered before the sweep ended");
         side_done = 1'b1;
       end
     join_none
-    for (int frame = 0; frame < 3; frame++)
-      send_command(opener(path_p, 8'h52, next_ox++, 1'b1), DROP_IDLE);
+    for (int frame = 0; frame < 3; frame++) begin
+      command_t command = opener(path_p, 8'h52, next_ox++, 1'b1);
+
+      // Make the last one long, since a dropped frame is never counted as cut
+      if (frame == 2)
+        command.length = 300;
+      if (fab_ready !== 1'b0)
+        mismatch("bench: a frame meant for the sweep started after it");
+      send_command(command, DROP_IDLE);
+    end
     wait_ready();
     wait_side();
 
@@ -356,11 +436,15 @@
     wait_cycles(3000);
     core_reset_begin();
     wait_cycles(10);
-    core_reset_end();
+
+    // Check a start in reset is ignored
     begin
+      bit [127:0] captured;
       bit running;
       bit done;
-      tap_idle(4);
+      tap_data(128'h1, 2, captured);
+      core_reset_end();
+      tap_idle(40);
       bist_poll(running, done);
       if (running || done)
         mismatch($sformatf("MBIST_CTRL running %b done %b after a core reset", running, done));
@@ -389,6 +473,7 @@
     bit [2:0] status;
     bit [31:0] data;
     bit answered;
+    string outcome;
 
     standard_setup();
     fork
@@ -420,7 +505,23 @@
     ring_access(1'b0, REG_PATH_SOURCE, 32'h0, status, data, 1'b0);
     if (status != RING_DONE || (data != 32'h0012_3456 && data != 32'h0065_4321))
       mismatch($sformatf("PATH_SOURCE 0x%08h status %0d after an interrupted write", data, status));
-    $display("ring_reset: interrupted write %s", data == 32'h0065_4321 ? "completed" : "was dropped");
+    outcome = data == 32'h0065_4321 ? "completed" : "was dropped";
+    $display("ring_reset: interrupted write %s", outcome);
+
+    // Sweep the reset over the operation's round trip; a response may leave only before it
+    for (int offset = 0; offset < 12; offset++) begin
+      words = '{{12'h001, 4'(offset)}, REG_PATH_SOURCE, 16'h0066, 16'(offset)};
+      response_words.delete();
+      response_done = 1'b0;
+      response_wanted = 1'b1;
+      ring_send(words);
+      repeat (offset) @(posedge ring_clk);
+      ring_reset_pulse(1);
+      response_wanted = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      reg_write(REG_PATH_DATA, 32'h0001_0100 * offset);
+      reg_read(REG_PATH_DATA, data);
+    end
     reg_write(REG_PATH_SOURCE, 32'h0000_0042);
 
     // An access in the first ring cycle after the release
@@ -440,7 +541,8 @@
     if (answered && (response_words.size() != 4 || response_words[0] != 16'h8022 || response_words[1] != 0 ||
                      {response_words[2], response_words[3]} != ID_VALUE))
       mismatch("ring response to the first access after the release is malformed");
-    $display("ring_reset: first access after the release %s", answered ? "answered" : "ignored");
+    outcome = answered ? "answered" : "ignored";
+    $display("ring_reset: first access after the release %s", outcome);
 
     // Normal access, passing packets, a cut packet and bad requests
     reg_read(REG_ID, data);
@@ -727,6 +829,9 @@
     reg_write(REG_COUNTER_FIRST, 32'h0);
     reg_read(16'h0005, value);
     reg_write(16'h0050, 32'h0);
+    reg_read(REG_PATH_COMMAND, value);
+    reg_read(REG_DEVICE_COMMAND, value);
+    reg_read(REG_EXCHANGE_ABORT, value);
 
     // The 512-path configuration under rotations 0, 3 and 7
     $display("ring_tables: loading 512 paths");
@@ -759,6 +864,13 @@
     drain();
     $display("ring_tables: 512 frames decided");
 
+    // Look up under s = 16, which gives the same sets, since the fold ignores the order of the bytes
+    set_config(8'h3C, 5'd16, 3'd3, 3'd7);
+    path = make_path(24'h610406, 8'd13, 8'd1, 8'h6D, 6'd6, 3'd1);
+    path_command(path, 2'd3);
+    reg_read(REG_PATH_RESULT, value);
+    set_config(8'h3C, 5'd0, 3'd3, 3'd7);
+
     // A third key into a full set is refused
     model = primary();
     extra = make_path(24'h610400, 8'd0, 8'd0, 8'h99, 6'd9, 3'd0);
@@ -790,7 +902,9 @@
 
     // Set reconnect while allegiant to P, racing a closing IU of P on the same device
     $display("ring_tables: reconnect update against a closing IU");
-    set_config(8'h3C, 5'd0, 3'd0, 3'd0);
+
+    // Rotate S_ID by 24, which is s = 0 modulo 24, so that the loads below overwrite their keys in the full table
+    set_config(8'h3C, 5'd24, 3'd3, 3'd7);
     standard_paths();
     for (int offset = -4; offset <= 40; offset++) begin
       bit [31:0] condition;
@@ -823,7 +937,11 @@
       reg_read(REG_DEVICE_RESULT, result);
       if (result != 0)
         mismatch($sformatf("device 0x077 left in state 0x%08h after offset %0d", result, offset));
-      send_command(opener(path_r, 8'h77, next_ox++, 1'b1));
+
+      // Open and close on another path
+      closing = opener(path_r, 8'h77, next_ox++, 1'b1);
+      closing.closing = 1'b1;
+      send_command(closing);
       drain();
     end
     read_counters();
@@ -831,15 +949,20 @@
 
   // Run 9: exchanges
 
+  // Longer than a round of followers to every exchange, one every four cycles
+  localparam int AGEING_PERIOD = 2500;
+
   task automatic test_exchanges();
     bit [15:0] ox_id;
     bit [15:0] ox_two;
     int index;
     int index_two;
+    int index_three;
     bit [15:0] filled_ox[$];
     int filled_index[$];
     path_info_t filled_path[$];
     bit [7:0] filled_device[$];
+    bit [31:0] value;
 
     standard_setup();
 
@@ -931,6 +1054,72 @@
     drain();
     read_counters();
 
+    // Check OX_ID bits 10:0 only
+    $display("exchanges: OX_ID check");
+    open_exchange(path_p, 8'h0A, ox_id, index);
+    send_follower(path_p, 8'h0A, ox_id ^ 16'h0004, index, IU_DATA, 1'b0);
+    send_follower(path_p, 8'h0A, ox_id ^ 16'h8800, index, IU_DATA, 1'b1);
+    drain();
+
+    // Take over an opening entry
+    $display("exchanges: opening entry taken over");
+    ox_id = next_ox++;
+    send_command(opener(path_p, 8'h0B, ox_id, 1'b0));
+    drain();
+    index = learned(path_p, ox_id);
+    send_command(opener(path_p, 8'h0B, ox_id, 1'b0));
+    drain();
+    index_two = learned(path_p, ox_id);
+
+    // Keep the entry past openers without one
+    begin
+      command_t command = opener(path_p, 8'h0B, ox_id, 1'b0);
+      command.closing = 1'b1;
+      send_command(command);
+      wait_decided();
+      command = follower(path_p, 8'h0B, ox_id, 16'hFFFF, IU_DATA, 1'b0);
+      command.end_sequence = 1'b0;
+      send_command(command);
+    end
+    send_command(opener(path_p, 8'h0B, ox_id, 1'b1));
+    drain();
+    index_three = learned(path_p, ox_id);
+    send_follower(path_p, 8'h0B, ox_id, -1, IU_DATA, 1'b0);
+    send_follower(path_p, 8'h0B, ox_id, index, IU_DATA, 1'b1);
+    send_follower(path_p, 8'h0B, ox_id, index_two, IU_DATA, 1'b1);
+    send_follower(path_p, 8'h0B, ox_id, index_three, IU_DATA, 1'b1);
+    drain();
+
+    // Release at a count set to zero
+    $display("exchanges: device counts changed by the ring");
+    open_exchange(path_p, 8'h0C, ox_id, index);
+    device_operation(11'h00C, 32'h1E00_0000, 32'h0, 32'h0);
+    send_follower(path_p, 8'h0C, ox_id, index, IU_DATA, 1'b1);
+    drain();
+    device_operation(11'h00C, 32'h0, 32'h0, 32'h0);
+    reg_read(REG_DEVICE_RESULT, value);
+
+    // Accept on a free device marked waiting
+    open_exchange(path_p, 8'h0D, ox_id, index);
+    device_operation(11'h00D, 32'hFFFF_FFFF, 32'h2, 32'h0);
+    send_follower(path_p, 8'h0D, ox_id, index, IU_DATA, 1'b0);
+    drain();
+    device_operation(11'h00D, 32'h0, 32'h0, 32'h0);
+    reg_read(REG_DEVICE_RESULT, value);
+    send_follower(path_p, 8'h0D, ox_id, index, IU_DATA, 1'b1);
+    drain();
+    device_operation(11'h00D, 32'h0, 32'h0, 32'h0);
+    reg_read(REG_DEVICE_RESULT, value);
+
+    // Open on a free device marked waiting
+    device_operation(11'h00E, 32'hFFFF_FFFF, 32'h2, 32'h0);
+    open_exchange(path_p, 8'h0E, ox_id, index);
+    device_operation(11'h00E, 32'h0, 32'h0, 32'h0);
+    reg_read(REG_DEVICE_RESULT, value);
+    send_follower(path_p, 8'h0E, ox_id, index, IU_DATA, 1'b1);
+    drain();
+    read_counters();
+
     // Time-outs with a short period, and case 1 with a time-out
     $display("exchanges: time-outs");
     reg_write(REG_AGE_PERIOD, 32'd300);
@@ -948,10 +1137,46 @@
     wait_cycles(450);
     send_follower(path_s, 8'h09, ox_id, index, IU_DATA, 1'b0);
     wait_cycles(1000);
-    send_command(opener(path_r, 8'h08, next_ox++, 1'b1));
-    send_command(opener(path_r, 8'h09, next_ox++, 1'b1));
+    for (int device = 8'h08; device <= 8'h09; device++) begin
+      command_t command = opener(path_r, 8'(device), next_ox++, 1'b1);
+      command.closing = 1'b1;
+      send_command(command);
+    end
     drain();
     reg_write(REG_AGE_PERIOD, 32'd0);
+    read_counters();
+
+    // Age every exchange index: fill them all, keep them alive for three rounds, let them all time out
+    $display("exchanges: ageing every exchange index");
+    reg_write(REG_AGE_PERIOD, AGEING_PERIOD);
+    filled_path.delete();
+    filled_device.delete();
+    filled_ox.delete();
+    for (int frame = 0; frame < EXCHANGES; frame++) begin
+      path_info_t path = frame % 2 ? path_s : path_p;
+      bit [7:0] device = 8'(8'hA0 + frame / 30);
+      filled_path.push_back(path);
+      filled_device.push_back(device);
+      filled_ox.push_back(next_ox);
+      send_command(opener(path, device, next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    end
+    for (int round = 0; round < 3; round++) begin
+      wait_decided();
+      for (int frame = 0; frame < EXCHANGES; frame++)
+        send_command(follower(filled_path[frame], filled_device[frame], filled_ox[frame],
+                              16'(learned(filled_path[frame], filled_ox[frame])), IU_DATA, 1'b0), ADMIT, 0, 1'b1);
+      $display("exchanges: ageing round %0d sent by cycle %0d", round, cycle);
+    end
+    wait_decided();
+    wait_cycles(2 * AGEING_PERIOD + 40 + 12 * EXCHANGES);
+    read_counters();
+
+    // Every index freed by a time-out can be opened again
+    $display("exchanges: every exchange index opened again");
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    for (int frame = 0; frame < EXCHANGES; frame++)
+      send_command(opener(filled_path[frame], filled_device[frame], next_ox++, 1'b1), ADMIT, 0, 1'b1);
+    drain();
     read_counters();
   endtask
 
@@ -963,6 +1188,8 @@
     bit [63:0] words[$];
     command_t command;
 
+    // Keep the fabric's buffer small from the start, since credit granted cannot be taken back
+    fabric_buffer = 64;
     standard_setup();
 
     // An ABTS between command frames, and a 300-word frame
@@ -1006,12 +1233,7 @@
 
     // The fabric holds back credit while accepted frames arrive back to back
     $display("frames: fabric holds back credit");
-    drain_hold = 1'b1;
-    fabric_buffer = 64;
-    for (int frame = 0; frame < 16; frame++)
-      send_command(opener(path_r, 8'(8'h20 + frame % 8), next_ox++, 1'b1), ADMIT, 0, 1'b1);
-    rx_idle(1);
-    wait_words_sent(64);
+    use_up_credit(path_r, 8'h20);
     wait_cycles(30);
     for (int frame = 0; frame < 40; frame++) begin
       command = opener(path_s, 8'(8'h40 + frame), next_ox++, 1'b1);
@@ -1025,8 +1247,7 @@
 
     // The buffer fills with long frames before the slots do
     $display("frames: frame buffer full");
-    drain_hold = 1'b1;
-    wait_words_sent(words_sent + 64);
+    use_up_credit(path_r, 8'h20);
     wait_cycles(30);
     for (int frame = 0; frame < 5; frame++) begin
       command = opener(path_r, 8'(8'h30 + frame), next_ox++, 1'b1);
@@ -1050,6 +1271,8 @@
     bit [63:0] words[$];
     int sent_before;
 
+    // Keep the fabric's buffer small from the start, since credit granted cannot be taken back
+    fabric_buffer = 64;
     standard_setup();
     open_exchange(path_p, 8'h12, ox_id, index);
 
@@ -1086,7 +1309,6 @@
 
     // 64 credits held while idle, then BIST: only credit granted after the rise may be used
     $display("bist_entry: credits held across BIST");
-    fabric_buffer = 64;
     wait_cycles(200);
     if (credits_granted - words_sent != 64)
       mismatch($sformatf("fabric shows %0d credits held, expected 64", credits_granted - words_sent));
