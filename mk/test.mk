@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/galley_frc.toml
 
 # Run the bench, mutants and the sign-off groups that need only sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench

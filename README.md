@@ -34,7 +34,7 @@ SIGNOFF PASS counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, placement, placed timing reports and the picture, in `build/flow/galley_frc` |
 | `make synth EXCHANGES=256` | synthesis at another number of open exchanges |
 | `make model` | the Murphi models of the protocol and the pipeline (installs nothing; needs Debian's rumur) |
