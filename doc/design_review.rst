@@ -4,7 +4,7 @@ GALLEY-FRC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and each
 fault below was shown with a failing case. The plan was then fixed. The second table holds cases found later by
 reading the plan, handled the same way. The last column names the bench run (`+test=NAME`), assertion or flow
-run that covers the row, and its state.
+run that covers the row, and its state in the bench runs of the current RTL.
 
 Plan review
 -----------
@@ -23,44 +23,44 @@ Plan review
      - serious
      - The index is set at the header and freed at the decision unless accept or reconnect. No free index is a
        busy cause of its own (code 0x02, counter 0x004C).
-     - `exchanges`: more busy openers than `EXCHANGES`, then an opener to a free device is accepted
+     - `exchanges`: more busy openers than `EXCHANGES`, then an opener to a free device is accepted (passes)
    * - R2
      - A first sequence of two frames carries RX_ID 0xFFFF twice, so the second frame took a new index, and
        the index never left the block.
      - serious
      - Only the first frame of the first sequence opens. Later 0xFFFF frames are matched in the 16-entry
        opening table, and the index is written into RX_ID of word 2 of every accepted frame.
-     - `exchanges`: two-frame first sequence under one index, index in word 2, next sequence in order
+     - `exchanges`: two-frame first sequence under one index, index in word 2, next sequence in order (passes)
    * - R3
      - Eight channel ports, 16 channel images and 4 control-unit images give 512 paths but 16 sets.
      - serious
      - Each key field is rotated by a CONFIG amount before the fold. A load into a full set is refused.
-     - `ring_tables`: the 512 paths under s = 0, c = 3, u = 7 all found, a third path into one set refused
+     - `ring_tables`: the 512 paths under s = 0, c = 3, u = 7 all found, a third path into one set refused (passes)
    * - R4
      - A three-word ABTS never reaches word 3 and stalls steering. A frame over 267 words overwrites the
        oldest frame.
      - serious
      - Link-service decision at the end of a frame shorter than four words or not FICON. Frames over 267 words
        are cut, marked bad and counted.
-     - `frames`: an ABTS between command frames, and a 300-word frame
+     - `frames`: an ABTS between command frames, and a 300-word frame (passes)
    * - R5
      - A ring write built from old device state restores an allegiance that a closing IU has just released.
      - serious
      - Ring operations take a decide slot, read and bypass like frames, and apply a masked, conditional change.
        Refusals are counted.
-     - `ring_tables`: a conditional reconnect update racing a closing IU at offsets 0 to 8
+     - `ring_tables`: a conditional reconnect update racing a closing IU, every cycle from -4 to 8 and every fourth to 40 (passes)
    * - R6
      - A core reset alone leaves allegiance in the device table, doubles credits, and leaves the tables
        unknown after power-up.
      - serious
      - A 512-cycle sweep of every table after reset, `fab_ready` as an output, and credits that start at zero.
-     - `core_reset`, and the four-state simulation after reset
+     - `core_reset` (passes); the four-state simulation after reset is not written yet
    * - R7
      - BIST entry breaks the macros' BIST_EN rule, and the tables are stale afterwards.
      - serious
      - BIST starts at a frame boundary after the pipeline and buffer drain, the wrappers hold MEN low around
        each BIST_EN edge, and the sweep runs after BIST.
-     - `bist_entry`, and the wrappers' BIST_EN assertion
+     - `bist_entry` (passes), and the wrappers' assertions that no MEN is high in the cycle before or after a BIST_EN change
    * - R8
      - Scan ports in one south gap take 13 um of each flip-flop's 25 um of scan wire.
      - serious
@@ -70,23 +70,23 @@ Plan review
      - The sizing rule could pick 1,024 exchanges, which the floorplan cannot hold.
      - serious
      - 1,024 only after a 14-macro floorplan has been placed at 53%, otherwise 512.
-     - cell counts at the first synthesis for 256, 512 and 1,024, in the runs record
+     - run r01: 26,553 cells at 256, 34,149 at 512, 1,024 not buildable; 512 kept
    * - R10
      - Steering could read a frame-buffer word before it was written after an `rx_valid` gap.
      - minor
      - The reader never reads a word before the cycle after its write.
-     - `frames`: a mid-frame gap with credits available
+     - `frames`: a mid-frame gap with credits available (passes)
    * - R11
      - Back-to-back frames on one device read and write one device-table address on the same edge.
      - minor
      - That read is not issued and the bypass supplies the state.
-     - assertion in the device engine: no read and write of one address on one edge
+     - the two-port wrapper's assertion that no macro sees a read and a write of one address on one edge, held in every bench run
    * - R12
      - The two-port read path has 0.78 ns left, not 1.0 ns.
      - minor
      - Figure restated, capture registers within about 100 um, macros not clocked later than their capture
        registers.
-     - placed timing of the macro read paths (not run yet)
+     - run r02: two-port read path +0.56 ns at placement, single-port +1.96 ns; not yet after the clock tree
    * - R13
      - Hold at the macro inputs needs about 1,000 delay cells that no budget held.
      - minor
@@ -106,7 +106,7 @@ Plan review
      - The status link's margin and the device-table bank spacing were misstated.
      - minor
      - One cycle of margin on the status link, banks about 1,100 um apart, decide path about 4.8 ns.
-     - placed timing of the decide stage
+     - run r02: worst placed setup slack of the whole block +0.40 ns, so the decide stage has at least that; not yet after the clock tree
 
 Later cases
 -----------
@@ -125,28 +125,28 @@ Later cases
        X2, so a command from another path is accepted.
      - serious
      - The device state counts its open exchanges and is released only when the count falls to zero.
-     - `exchanges`
+     - `exchanges`: X1 and X2 on one device, X1 times out, a command from another path is busy (passes)
    * - C2
      - Frames waiting for credit each need a decision record, which no storage held.
      - serious
      - 16 frame slots hold the records, and a frame is admitted only with a free slot and room for 267 words.
-     - `frames`: credit withheld while four-word frames arrive back to back
+     - `frames`: credit withheld while four-word frames arrive back to back (passes)
    * - C3
      - After a reconnect the plan left the device's next state open, so later frames of the exchange could go
        to another processor or get busy.
      - serious
      - A reconnect moves allegiance to the requesting path, clears waiting and keeps the stored processor,
        which tags every later frame.
-     - `exchanges`
+     - `exchanges`: every later frame of a reconnected exchange tagged with the stored processor (passes)
    * - C4
      - Credits and exchange state survive a BIST run, so the fabric is overrun and stale exchanges time out
        against cleared chain entries.
      - serious
      - Credits are held at zero while `fab_ready` is low, and every sweep start clears the allocation bitmap,
        ages, opening table, bypass entries and frame slots.
-     - `bist_entry`
+     - `bist_entry`: 64 credits held through a BIST run, no more words sent than granted after the rise (passes)
    * - C5
      - `trst_n` released through a synchronizer puts the TAP two `tck` edges behind the chip's other TAPs.
      - serious
      - `trst_n` resets the TAP directly.
-     - `tap_reset`: TMS 0, 1, 0, 0 after the release reaches Shift-DR
+     - `tap_reset`: TMS 0, 1, 0, 0 after the release reaches Shift-DR (passes)

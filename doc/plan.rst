@@ -232,6 +232,46 @@ sequencer (10N operations), the compare on the registered read data, a sticky fa
 address. The controller runs the collars in two groups of six, so that the macros' BIST power stays near the
 functional workload's. A full run takes about 10,300 `core_clk` cycles, about 1,700 `tck` cycles.
 
+Verification
+------------
+
+The top-level testbench (`galley_frc_tb`) is written from the interface document, not from the RTL. Its
+scoreboard predicts every output from a transaction-level reference model (`model/galley_model.sv`), which
+keeps every order that the interface leaves free until the pins rule it out. The exchange index of an opener is
+learned from RX_ID on the fabric link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - `workload`
+     - back-to-back four-word frames of one exchange on one device; prints the decision interval and latency
+   * - `bist`
+     - memory BIST driven only through the TAP pins, all 12 macros pass, STATUS during the run, reload after it
+   * - `core_reset`, `ring_reset`, `tap_reset`
+     - each reset alone in mid-traffic, and an access in the first cycle after it ends
+   * - `random +seed=1`, `random +seed=2`
+     - mixed traffic with credit stalls (seed 2 heavier, with a 40-word fabric buffer)
+   * - `ring_tables`
+     - registers, the 512-path hash case, path loads and refusals, a ring update racing a closing IU
+   * - `exchanges`
+     - index leak, first sequences, resources, exchange counts, reconnect tags, ageing of all 512 indexes, aborts
+   * - `frames`
+     - link-service and cut frames, receive gaps, admission when the slots are full
+   * - `bist_entry`
+     - BIST started in the middle of a 267-word frame, and credits after the run
+
+These are not checked by the bench: the counter chosen when the block is both not admitting and full, busy 0x03
+for a takeover while the opening table is full, the output buses while their valid is low, `scan_out`, a failing
+macro (the unit bench of the collar covers it), counter wrap, and overlapping resets. The MEN rule around BIST_EN
+edges and the one-address rule of the two-port macros are assertions in the wrappers, held in every run. Three
+mutants survive the bench: the ring bridge's acknowledge synchronizer with its reset held off (no sequence at
+the pins shows it), the path-table collar's `bist_enable` held through its last state, and an inverted bit of
+the sweep address, which only reorders the sweep.
+
+The protocol models (`make model`) are described in model/README.rst.
+
 Units and their interfaces
 --------------------------
 

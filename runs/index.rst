@@ -31,3 +31,11 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - not routed
      - not routed
      - 865,433
+   * - `r03 <r03_scan_clock_global_route.rst>`_
+     - global routing (scan, clock tree, repair)
+     - -0.179 (global route)
+     - -0.2
+     - -1.34 (fast corner, before hold repair at global route)
+     - 0
+     - not routed
+     - see record

@@ -19,7 +19,16 @@ Placed timing, func and bist at the slow corner with ideal clocks::
    report: func worst slack max 0.40
    report: func worst slack min -0.65
 
-The worst setup path runs from the chain tracker's bypass match registers to its commit register (7.35 ns
+The two-port macro read path has 0.56 ns of slack at placement (design review R12), with the macro's access
+at 6.93 ns::
+
+   6.93    6.93 ^ u_dt3.u_macro/A_DOUT[19] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   0.21    7.14 ^ wire31458/X (sg13g2_buf_4)
+   0.02    7.16 ^ u_dt3.a_rdata[19]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+           7.73   data required time
+           0.56   slack (MET)
+
+The single-port read path has 1.96 ns. The worst setup path runs from the chain tracker's bypass match registers to its commit register (7.35 ns
 arrival against 7.75 ns required). The worst hold paths are at the macro inputs (CT1), which the hold repair
 after the clock tree must fix with delay cells, as planned.
 
