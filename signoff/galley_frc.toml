@@ -20,3 +20,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the flow after synthesis"
+
+# Supply enters at five TopMetal2 taps per rail along the north and south edges, from the flow's power grid report
+[power]
+sources.VDD = [["TopMetal2", 463.360, 1769.040], ["TopMetal2", 1369.920, 1769.040], ["TopMetal2", 2276.480, 1769.040], ["TopMetal2", 916.640, 30.240], ["TopMetal2", 1823.200, 30.240]]
+sources.VSS = [["TopMetal2", 916.640, 1806.840], ["TopMetal2", 1823.200, 1806.840], ["TopMetal2", 463.360, 68.040], ["TopMetal2", 1369.920, 68.040], ["TopMetal2", 2276.480, 68.040]]
