@@ -399,18 +399,48 @@ package galley_model;
       return age_base(number) + longint'(age_period) - 2;
     endfunction
 
-    function longint timeout_latest(int number);
-      return age_base(number) + 2 * longint'(age_period) + 24 + 12 * open_count();
+    // Age bases of the open exchanges in ascending order
+    function void sorted_bases(ref longint bases[$]);
+      bases.delete();
+      foreach (exchanges[number])
+        bases.push_back(age_base(number));
+      bases.sort();
+    endfunction
+
+    // Count the exchanges that may time out at this one's tick or before it, since each delays it by 12 cycles
+    function int timeout_rivals(int number, ref longint bases[$]);
+      longint limit = age_base(number) + longint'(age_period);
+      int low = 0;
+      int high = bases.size();
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        if (bases[middle] <= limit)
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return low;
+    endfunction
+
+    function longint timeout_latest(int number, ref longint bases[$]);
+      return age_base(number) + 2 * longint'(age_period) + 24 + 12 * timeout_rivals(number, bases);
     endfunction
 
     // Free every exchange that has certainly timed out by core cycle now
     function void expire(longint now);
       int numbers[$];
+      longint bases[$];
       if (age_period[23:0] == 0)
         return;
+
+      // Sort the bases only once an exchange may be past its window
       foreach (exchanges[number])
-        if (timeout_latest(number) <= now)
-          numbers.push_back(number);
+        if (age_base(number) + 2 * longint'(age_period) + 36 <= now) begin
+          if (bases.size() == 0)
+            sorted_bases(bases);
+          if (timeout_latest(number, bases) <= now)
+            numbers.push_back(number);
+        end
       foreach (numbers[position]) begin
         free_exchange(numbers[position]);
         counters[CNT_TIMEOUT]++;
@@ -421,6 +451,7 @@ package galley_model;
     function void undecided_timeouts(frame_c frame, longint now, ref int numbers[$]);
       int path;
       int device;
+      longint bases[$];
       numbers.delete();
       if (age_period[23:0] == 0 || !ficon(frame))
         return;
@@ -429,9 +460,13 @@ package galley_model;
         return;
       device = {paths[path / 256][path % 256].unit_slot, frame.words[3][47:40]};
       foreach (exchanges[number])
-        if (timeout_earliest(number) <= now && now < timeout_latest(number) &&
-            (exchanges[number].device == device || exchanges[number].path == path))
-          numbers.push_back(number);
+        if (timeout_earliest(number) <= now &&
+            (exchanges[number].device == device || exchanges[number].path == path)) begin
+          if (bases.size() == 0)
+            sorted_bases(bases);
+          if (now < timeout_latest(number, bases))
+            numbers.push_back(number);
+        end
     endfunction
 
     function void time_out(int number);

@@ -170,5 +170,6 @@ module galley_frc_tb;
   `include "tb_tap.svh"
   `include "tb_frames.svh"
   `include "tb_tests.svh"
+  `include "tb_counterexamples.svh"
 
 endmodule

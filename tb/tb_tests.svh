@@ -524,6 +524,26 @@
     end
     reg_write(REG_PATH_SOURCE, 32'h0000_0042);
 
+    // Repeat the sweep in test mode with pulses shorter than a ring cycle, since there the reset skips the synchronizer
+    $display("ring_reset: reset over the round trip with test_mode high");
+    test_mode = 1'b1;
+    for (int offset = 0; offset < 12; offset++) begin
+      words = '{{12'h001, 4'(offset)}, REG_PATH_SOURCE, 16'h0067, 16'(offset)};
+      response_words.delete();
+      response_done = 1'b0;
+      response_wanted = 1'b1;
+      ring_send(words);
+      #(RING_PERIOD_NS * offset);
+      ring_rst_n = 1'b0;
+      #10;
+      ring_rst_n = 1'b1;
+      response_wanted = 1'b0;
+      reg_write(REG_PATH_DATA, 32'h0002_0200 * offset);
+      reg_read(REG_PATH_DATA, data);
+    end
+    test_mode = 1'b0;
+    reg_write(REG_PATH_SOURCE, 32'h0000_0042);
+
     // An access in the first ring cycle after the release
     $display("ring_reset: access in the first ring cycle after the release");
     #7;
@@ -965,6 +985,7 @@
     bit [31:0] value;
 
     standard_setup();
+    counterexample_cases();
 
     // Busy openers beyond the exchange count
     $display("exchanges: %0d busy openers", EXCHANGES + 88);
