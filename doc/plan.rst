@@ -265,10 +265,12 @@ learned from RX_ID on the fabric link.
 These are not checked by the bench: the counter chosen when the block is both not admitting and full, busy 0x03
 for a takeover while the opening table is full, the output buses while their valid is low, `scan_out`, a failing
 macro (the unit bench of the collar covers it), counter wrap, and overlapping resets. The MEN rule around BIST_EN
-edges and the one-address rule of the two-port macros are assertions in the wrappers, held in every run. Three
-mutants survive the bench: the ring bridge's acknowledge synchronizer with its reset held off (no sequence at
-the pins shows it), the path-table collar's `bist_enable` held through its last state, and an inverted bit of
-the sweep address, which only reorders the sweep.
+edges and the one-address rule of the two-port macros are assertions in the wrappers, held in every run. Two
+mutants survive the bench: the path-table collar's `bist_enable` held through its last state (no test tried so
+far shows it with fault-free macro models), and an inverted bit of the sweep address, which only reorders the
+sweep. Neither is proved unobservable. The `exchanges` run starts with the counterexamples of the protocol
+models: a stale frame into a reused index, a frame naming an index that a later opener takes, and an opener
+right after the last index is freed.
 
 The protocol models (`make model`) are described in model/README.rst.
 
