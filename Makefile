@@ -18,7 +18,7 @@ PLACED_ODB := $(BUILD)/5_place.odb
 export BUILD DESIGN_JSON THREADS EXCHANGES
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-PROGRESS := { grep --line-buffered -E '^(flow|synth|floorplan|io|pdn|check|report|FAIL)' || true; }
+PROGRESS := { grep --line-buffered -E '^(flow|synth|floorplan|io|pdn|scan|clock|route|eco|final|check|report|FAIL)' || true; }
 STAMP := flow/lib/stamp.sh
 CONFIG := flow/$(BLOCK)/config.mk
 SETUP := flow/lib/setup.tcl $(CONFIG) $(SETTINGS)
@@ -28,7 +28,8 @@ RTL_INCLUDES := $(foreach dir,$(shell jq -r '.inc[]?' $(DESIGN_JSON)),$(wildcard
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-.PHONY: synth floorplan pdn global-place place reports picture ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn global-place place reports picture scan clock-tree global-route detail-route final signoff \
+  ci-flow check-floorplan check-scan clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -103,6 +104,88 @@ $(foreach mode,$(REPORT_MODES),$(BUILD)/reports/timing_placed_$(mode).txt): $(BU
 $(BUILD)/$(BLOCK)_placed.png: $(BUILD)/6_picture.stamp
 	@echo "flow: picture of the placed layout"
 	@$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_place.def $@ 2> $(LOGS)/6_picture.log
+
+# Stages after placement: scan, clock tree, global and detailed routing, and the final database and GDS
+CORNER_VIEWS := $(KIT_VIEWS) $(FAST_LIB) $(MACRO_FAST_LIBS) $(LAYER_RC)
+scan: $(BUILD)/5_scan.odb
+clock-tree: $(BUILD)/6_cts.odb
+global-route: $(BUILD)/6_groute.odb
+detail-route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+$(BUILD)/5_scan.stamp: $(BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/lib/scan.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+
+$(BUILD)/6_cts.stamp: $(BUILD)/5_scan.odb FORCE
+	@$(STAMP) $@ $< flow/lib/clock_tree.tcl $(CLOCK_TCL) $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+
+$(BUILD)/6_groute.stamp: $(BUILD)/6_cts.odb FORCE
+	@$(STAMP) $@ $< flow/lib/global_route.tcl $(ECO_TCL) $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+
+$(BUILD)/6_route.stamp: $(BUILD)/6_groute.odb FORCE
+	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+
+$(BUILD)/6_final.stamp: $(BUILD)/6_route.odb FORCE
+	@$(STAMP) $@ $< flow/lib/final.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
+
+$(BUILD)/6_gds.stamp: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/6_final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) -- "$$(klayout -v)"
+
+$(BUILD)/5_scan.odb: $(BUILD)/5_scan.stamp
+	@echo "flow: scan stitching and port buffers"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/5_scan.log flow/lib/scan.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: scan stitching, see $(LOGS)/5_scan.log"; exit 1; }; \
+	  echo "flow: scan stitching took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.stamp
+	@echo "flow: clock tree, timing and hold repair"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/6_cts.log flow/lib/clock_tree.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: clock tree, see $(LOGS)/6_cts.log"; exit 1; }; \
+	  echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/6_groute.odb: $(BUILD)/6_groute.stamp
+	@echo "flow: global routing, repair and antennas"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/6_groute.log flow/lib/global_route.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: global routing, see $(LOGS)/6_groute.log"; exit 1; }; \
+	  echo "flow: global routing took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
+	@echo "flow: fill and detailed routing"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/6_route.log flow/lib/detail_route.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: detailed routing, see $(LOGS)/6_route.log"; exit 1; }; \
+	  echo "flow: detailed routing took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	@echo "flow: final database, netlist and extracted timing"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/6_final.log flow/lib/final.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: final database, see $(LOGS)/6_final.log"; exit 1; }; \
+	  echo "flow: final database took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb
+
+# Stream with the LEFs named by absolute path, because the kit's .lyt finds them from the DEF's folder
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.stamp
+	@echo "flow: GDS"
+	@sed 's|<lef-files></lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(KLAYOUT_TECH) > $(BUILD)/klayout.lyt
+	@start=$$(date +%s); klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$(BUILD)/6_final.part.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { grep ERROR $(LOGS)/6_gds.log; echo "flow: FAIL: GDS, see $(LOGS)/6_gds.log"; exit 1; }; \
+	  mv $(BUILD)/6_final.part.gds $@; \
+	  echo "flow: GDS took $$(( $$(date +%s) - start )) s, $@"
+
+# Floorplan and scan targets on the stitched database, chains included
+check-scan: $(BUILD)/5_scan.odb
+	@CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_scan.log scripts/check_floorplan.tcl | \
+	  grep --line-buffered -E '^(floorplan: [0-9]+ chains|FAIL|PASS|NOT CHECKED)'
+
+# Sign-off: the whole flow from an empty build folder to GDS, the scan targets, then every check
+SIGNOFF_OUT ?= build/signoff/full
+signoff:
+	@rm -rf $(BUILD)
+	@$(MAKE) --no-print-directory final check-scan
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # Continuous integration: synthesis through global placement, then the constraint and layout checks
 ci-flow: $(BUILD)/4_gplace.odb

@@ -32,10 +32,18 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - not routed
      - 865,433
    * - `r03 <r03_scan_clock_global_route.rst>`_
-     - global routing (scan, clock tree, repair)
-     - -0.179 (global route)
+     - global routing of r02's placement (trials)
+     - -0.18 (global route, after setup repair)
      - -0.2
-     - -1.34 (fast corner, before hold repair at global route)
+     - -1.34
      - 0
      - not routed
-     - see record
+     -
+   * - `r04 <r04_flow_to_global_route.rst>`_
+     - global routing, `make global-route`
+     - -4.00 (global route)
+     - -41.8
+     - -2.02
+     - 0
+     - not routed
+     -

@@ -78,8 +78,29 @@ the worst by 1.34 ns on a shift path (`u_intake.u_parser.ficon_word[47]` SCD), w
 ns. The likely cause is the clock tree's own wires: the tree was built over the macros as if they were open, and
 its branches across the centre rows must now detour through the channels, which unbalances the tree. Of the
 tree's 2,833 nets, 47 join sinks on both sides of the centre rows, leaf nets of gated registers among them (a
-leaf of `u_decision.u_lookup.u_record` spans y = 597 to 1,179 um). The clock arrivals on routed parasitics have
-not been measured yet, so the cause is not confirmed.
+leaf of `u_decision.u_lookup.u_record` spans y = 597 to 1,179 um). Timed from the global route, the
+`core_clk` registers' arrivals at the slow corner spread from 2.62 to 4.48 ns (2.31 to 3.44 ns on the placement
+estimate), and those north of the centre rows came 0.40 ns later on average than those south of them.
+
+A second tree gave every clock net with sinks on both sides of the centre rows a buffer on each side (18 nets,
+36 buffers), so that the builder drew no tree across the rows. It made matters worse, because the nets to the far
+side's buffers still cross the rows, and the builder balanced their delay without the detour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing, before repair
+     - one tree
+     - a tree on each side
+   * - setup worst slack
+     - -5.06 ns
+     - -5.45 ns
+   * - hold worst slack
+     - -1.33 ns
+     - -3.88 ns
+
+The split was dropped. The clock tree stage now routes globally before it repairs, so that setup and hold are
+repaired against the tree's routed wires rather than the placement estimate.
 
 Not run or not checked
 ----------------------

@@ -264,9 +264,9 @@ proc scan_loads {net {depth 0}} {
     set master [[[$iterm getInst] getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD" || ([string match sg13g2_dllrq* $master] && $pin eq "D")} { lappend found $iterm }
-    if {[string match sg13g2_buf_* $master]} { lappend buffers [$iterm getInst] }
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} { lappend buffers [$iterm getInst] }
   }
-  # Follow buffers only where the net feeds no scan input directly
+  # Follow buffers and delay cells only where the net feeds no scan input directly
   if {![llength $found] && $depth < 8} {
     foreach buffer $buffers {
       set output [[$buffer findITerm X] getNet]
@@ -282,7 +282,8 @@ proc scan_end {net {depth 0}} {
   if {$depth < 8} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           set name [scan_end $output [expr {$depth + 1}]]
@@ -293,11 +294,44 @@ proc scan_end {net {depth 0}} {
   }
   return ""
 }
+# Trace a clock net back through buffers and clock gates to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+proc matches {name patterns} {
+  foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
+  return 0
+}
+
+# Flip-flops off the chains: only the excluded ones, and those without a scan input
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL" || [$inst findITerm SCD] ne "NULL"} continue
+  if {![matches [$inst getName] $scan_excluded]} {
+    complain "flip-flop [$inst getName] is no scan flip-flop and is not excluded from the chains"
+  } else {
+    incr plain_flops
+  }
+}
+
 set scan_flops 0
 set stitched 0
+set excluded_scan {}
 foreach inst [$block getInsts] {
   set data [$inst findITerm SCD]
   if {$data eq "NULL" || [string match *gcp* [[$inst getMaster] getName]]} continue
+  if {[matches [$inst getName] $scan_excluded]} { lappend excluded_scan [$inst getName] }
   incr scan_flops
   set net [$data getNet]
   if {$net eq "NULL"} continue
@@ -310,14 +344,23 @@ foreach inst [$block getInsts] {
 if {!$stitched} {
   puts "NOT CHECKED: scan chains ($target_chains chains, lengths within $target_balance_pct%, $target_wire_per_flop um a flip-flop), because none is stitched yet; $scan_flops scan flip-flops hold their scan inputs low"
 } else {
+  if {[llength $excluded_scan]} {
+    complain "[llength $excluded_scan] excluded flip-flops are still scan flip-flops, [lindex $excluded_scan 0] among them"
+  }
   set lengths {}
   set wire 0.0
+  set latches 0
   for {set chain 0} {$chain < $target_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [$bterm getNet]
     set last [$bterm getBBox]
     set length 0
     set steps 0
+    set domain ""
+    set latch_domain ""
+    set previous ""
+    set foreign {}
+    set unlatched {}
     while {1} {
       set next [scan_loads $net]
       set end [scan_end $net]
@@ -325,6 +368,7 @@ if {!$stitched} {
         set port [[$block findBTerm $end] getBBox]
         set wire [expr {$wire + [um [expr {abs([$port xMin] - [$last xMin]) + abs([$port yMin] - [$last yMin])}]]}]
         if {$end ne "scan_out\[$chain\]"} { complain "chain $chain ends at $end" }
+        if {$previous ne "" && [matches $previous $scan_first_stages]} { complain "chain $chain ends on the synchronizer stage $previous" }
         break
       }
       if {[llength $next] != 1 || [incr steps] > 100000} {
@@ -335,7 +379,19 @@ if {!$stitched} {
       set box [$inst getBBox]
       set wire [expr {$wire + [um [expr {abs([$box xMin] - [$last xMin]) + abs([$box yMin] - [$last yMin])}]]}]
       set last $box
-      if {[[lindex $next 0] getMTerm] ne "NULL" && [[[lindex $next 0] getMTerm] getName] eq "SCD"} { incr length }
+      if {[[[lindex $next 0] getMTerm] getName] eq "SCD"} {
+        incr length
+        set flop_domain [clock_root [[$inst findITerm CLK] getNet]]
+        if {$flop_domain ni $scan_domains} { dict lappend foreign $chain [$inst getName] }
+        if {$domain ne "" && $flop_domain ne $domain && $latch_domain ne $domain} { dict lappend unlatched $chain [$inst getName] }
+        set domain $flop_domain
+        set latch_domain ""
+        set previous [$inst getName]
+      } else {
+        incr latches
+        set latch_domain [clock_root [[$inst findITerm [lindex $lockup_latch 2]] getNet]]
+        if {[[$inst findITerm [lindex $lockup_latch 4]] getNet] eq "NULL"} { complain "lockup latch [$inst getName] has its reset open" }
+      }
       set output ""
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
@@ -343,12 +399,19 @@ if {!$stitched} {
       if {$output eq ""} { complain "chain $chain stops at [$inst getName]"; break }
       set net $output
     }
+    if {[dict exists $foreign $chain]} {
+      complain "chain $chain holds [llength [dict get $foreign $chain]] flip-flops from outside $scan_domains, [lindex [dict get $foreign $chain] 0] among them"
+    }
+    if {[dict exists $unlatched $chain]} {
+      complain "chain $chain changes clock domain [llength [dict get $unlatched $chain]] times without a lockup latch, first at [lindex [dict get $unlatched $chain] 0]"
+    }
     lappend lengths $length
   }
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   set total [tcl::mathop::+ {*}$lengths]
-  puts [format "floorplan: %d chains, %d to %d flip-flops, %.1f um of scan wire a flip-flop" [llength $lengths] $shortest $longest [expr {$wire / max(1, $total)}]]
+  puts [format "floorplan: %d chains, %d to %d flip-flops, %d lockup latches, %.1f um of scan wire a flip-flop, %d flip-flops off the chains" \
+    [llength $lengths] $shortest $longest $latches [expr {$wire / max(1, $total)}] $plain_flops]
   if {$total != $scan_flops} { complain "the chains hold $total of $scan_flops scan flip-flops" }
   if {$longest > 0 && 100.0 * ($longest - $shortest) / $longest > $target_balance_pct} { complain "chain lengths differ by more than $target_balance_pct%" }
   if {$wire / max(1, $total) > $target_wire_per_flop} { complain "scan wire exceeds $target_wire_per_flop um a flip-flop" }

@@ -67,3 +67,25 @@ set placement_density 0.62
 set scan_chains 16
 set scan_balance_pct 1.0
 set scan_wire_per_flop 25.0
+
+# Scan stitching
+# The TAP's flip-flops stay off the chains and go back to plain masters.
+set scan_excluded {u_tap.*}
+set scan_plain_masters {sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_dfrbp_1}
+set scan_domains {core_clk ring_clk}
+set scan_first_stages {*_sync.stage* *_reset.stage?0?*}
+set lockup_latch {sg13g2_dllrq_1 D GATE_N Q RESET_B}
+
+# Clock tree and repair
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Global routing
+# The macros block Metal1 to Metal4, so every north-south net crosses the centre rows in their few vertical
+# channels. Metal2 and Metal4 keep most of their capacity there: with 0.65 on Metal2 and 0.15 on Metal4 the
+# router was still 1,985 gcells over after three passes.
+set route_adjustments {Metal1 0.7 Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+
+# Fill, without decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -26,6 +26,22 @@ proc read_timing_views {} {
   foreach lib $::env(MACRO_SLOW_LIBS) { read_liberty $lib }
 }
 
+# Read the slow and fast views as two corners, for the stages from the clock tree on
+proc read_corner_views {} {
+  define_corners slow fast
+  read_liberty -corner slow $::env(SLOW_LIB)
+  foreach lib $::env(MACRO_SLOW_LIBS) { read_liberty -corner slow $lib }
+  read_liberty -corner fast $::env(FAST_LIB)
+  foreach lib $::env(MACRO_FAST_LIBS) { read_liberty -corner fast $lib }
+}
+
+proc load_stage_corners {name} {
+  read_db $::build/$name.odb
+  read_corner_views
+  source $::env(LAYER_RC)
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
 # Open the database of an earlier stage
 proc load_stage {name} {
   read_db $::build/$name.odb
@@ -75,4 +91,30 @@ proc all_macros {} {
 # Read the flow's constraints and estimate wires from the placement
 proc read_flow_constraints {} {
   read_sdc $::env(FLOW_SDC)
+}
+
+# Read them with the constraints for what scan stitching adds, from the scan stage on
+proc read_scan_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  read_sdc $::env(SCAN_SDC)
+}
+
+# Find the registers that capture a macro's read data at its pins
+proc capture_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm CLK] ne "NULL"} { lappend registers [$load getInst] }
+    }
+  }
+  return $registers
+}
+
+# Clock arrival at a pin at the slow corner, in seconds, midway between early and late
+proc slow_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict get [lindex [dict values $found] 0] slow
 }

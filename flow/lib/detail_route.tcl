@@ -1,0 +1,35 @@
+# Detailed routing stage
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage_corners 6_groute
+set ::clock_tree_built 1
+read_scan_constraints
+set_propagated_clock [all_clocks]
+
+# Fill the rows before routing, so that the router sees the fill cells' rails
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
+
+# Route, then repair any antenna that the routed wires break and route again
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $reports/antenna_route.rpt]
+if {$antennas} {
+  puts "route: $antennas antenna violations after routing, repairing"
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+  global_connect
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $reports/antenna_route.rpt]
+}
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set handle [open $reports/route_drc.rpt]
+  set markers [llength [lsearch -all [split [read $handle] "\n"] "violation type:*"]]
+  close $handle
+}
+puts "route: $markers router violations, $antennas antenna violations"
+
+save_stage 6_route

@@ -1,0 +1,56 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage_corners 6_cts
+set ::clock_tree_built 1
+read_scan_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Route with the block's layer adjustments
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: after global routing, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# Repair from the routed parasitics, rerouting only the nets that repair and legalization changed
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+source $::env(ECO_TCL)
+detailed_placement
+if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
+global_connect
+
+# Route again from scratch, because an incremental route after hold repair ran over 25 minutes, and stop on
+# overflow rather than search on
+file delete $reports/congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+if {[file exists $reports/congestion.rpt]} {
+  set handle [open $reports/congestion.rpt]
+  set overflow [llength [lsearch -all [split [read $handle] "\n"] "violation type:*"]]
+  close $handle
+  if {$overflow} { flow_fail "global routing after repair leaves $overflow gcells over capacity, see $reports/congestion.rpt" }
+}
+estimate_parasitics -global_routing
+puts "route: after repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# Repair antennas by diodes and reroute
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+global_connect
+check_antennas -report_file $reports/antenna_global.rpt
+
+# Report timing and overflow
+report_tns > $reports/global_route.txt
+report_wns >> $reports/global_route.txt
+report_worst_slack -max >> $reports/global_route.txt
+report_worst_slack -min >> $reports/global_route.txt
+report_design_area >> $reports/global_route.txt
+foreach line [split [exec grep -E "^(tns|wns|worst slack|Design area)" $reports/global_route.txt] "\n"] { puts "route: $line" }
+
+save_stage 6_groute
