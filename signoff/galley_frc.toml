@@ -1,5 +1,5 @@
 # GALLEY-FRC receive classifier: sign-off configuration
-include = ["signoff/galley_frc.limits.toml", "signoff/timing.toml"]
+include = ["signoff/galley_frc.limits.toml", "signoff/timing.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]

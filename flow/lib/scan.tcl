@@ -163,9 +163,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend path [list $out_x $out_y "" $out_port]
   set order [lmap point [lrange [untangle $path] 1 end-1] { lindex $point 3 }]
 
-  # Keep a synchronizer's first stage off the chain's end
-  for {set back 1} {[lindex $order end 4] && $back < [llength $order]} {incr back} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  # Keep a synchronizer's first stage off the chain's end and off a change of clock domain, where it would also
+  # drive the scan output or a lockup latch. Move it in front of the nearest flip-flop of its own domain.
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set here [lindex $order $i]
+    set next [lindex $order [expr {$i + 1}]]
+    if {![lindex $here 4] || ($next ne "" && [lindex $next 3] eq [lindex $here 3])} continue
+    set rest [lreplace $order $i $i]
+    set target -1
+    for {set distance 0} {$distance < [llength $rest] && $target < 0} {incr distance} {
+      foreach j [list [expr {$i - 1 - $distance}] [expr {$i + $distance}]] {
+        set candidate [lindex $rest $j]
+        if {$j >= 0 && $candidate ne "" && [lindex $candidate 3] eq [lindex $here 3] && ![lindex $candidate 4]} {
+          set target $j
+          break
+        }
+      }
+    }
+    if {$target < 0} { flow_fail "chain $chain has no flip-flop of [lindex $here 3] to follow [[lindex $here 0] getName]" }
+    set order [linsert $rest $target $here]
+  }
+  foreach here $order next [lrange $order 1 end] {
+    if {[lindex $here 4] && ($next eq "" || [lindex $next 3] ne [lindex $here 3])} {
+      flow_fail "chain $chain leaves [[lindex $here 0] getName] before a change of domain or the scan output"
+    }
   }
   lappend chains $order
   puts "scan: chain $chain ordered, [llength $order] flip-flops"
@@ -194,10 +215,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm $latch_data] connect $net
       [$latch findITerm $latch_enable] connect $previous_clock
       set tie [odb::dbInst_create $block $tie_high_master "scan_lockup_tie_$latches"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$latches"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$latches"]
       [$tie findITerm $tie_high_pin] connect $tie_net
       [$latch findITerm $latch_reset] connect $tie_net
-      set net [odb::dbNet_create $block "scan_lockup_$latches"]
+      set net [odb::dbNet_create $block "scan_lockup_out_$latches"]
       [$latch findITerm $latch_output] connect $net
       foreach cell [list $latch $tie] {
         $cell setLocation [dbu $previous_x] [dbu $previous_y]
