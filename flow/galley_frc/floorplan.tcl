@@ -90,16 +90,47 @@ proc place_one {inst orient x edge} {
   puts [format "floorplan: %-16s %-3s at (%.3f, %.3f)" [$inst getName] $orient [microns $x] [microns $y]]
 }
 
-# Place the rows: spread evenly, or packed against the spines on either side of a gap
+# Line up the rows without a gap in columns, each as wide as its widest macro, so that the channels between the
+# columns run straight through both centre rows. With staggered channels the two centre rows overlapped by 13 um
+# only, and global routing took nets of a few hundred micrometres round the whole row.
+set column_widths {}
+foreach {row orient edge members} $macro_rows {
+  if {"gap" in $members} continue
+  set index 0
+  foreach member $members {
+    set width [[[dict get $macro_of $member] getMaster] getWidth]
+    if {$index < [llength $column_widths]} {
+      lset column_widths $index [expr {max([lindex $column_widths $index], $width)}]
+    } else {
+      lappend column_widths $width
+    }
+    incr index
+  }
+}
+set spare [expr {$spine_east - $spine_west - [tcl::mathop::+ {*}$column_widths]}]
+set channel [expr {[llength $column_widths] > 1 ? $spare / ([llength $column_widths] - 1) : 0}]
+set column_x {}
+set x $spine_west
+foreach width $column_widths {
+  lappend column_x $x
+  set x [expr {$x + $width + $channel}]
+}
+puts "floorplan: [llength $column_widths] macro columns, channels [microns $channel] um wide"
+
+# Place the rows: in the columns, or packed against the spines on either side of a gap
 foreach {row orient edge members} $macro_rows {
   if {$edge eq "centre"} { set edge $row }
   set split [lsearch -exact $members gap]
   if {$split < 0} {
-    set west_group $members
-    set east_group {}
-    set width 0
-    foreach member $members { incr width [[[dict get $macro_of $member] getMaster] getWidth] }
-    set gap [expr {[llength $members] > 1 ? ($spine_east - $spine_west - $width) / ([llength $members] - 1) : 0}]
+    set index 0
+    foreach member $members {
+      set inst [dict get $macro_of $member]
+      set x [lindex $column_x $index]
+      if {$index == [llength $column_widths] - 1} { set x [expr {$spine_east - [[$inst getMaster] getWidth]}] }
+      place_one $inst $orient [snap_to_site $x] $edge
+      incr index
+    }
+    continue
   } else {
     set west_group [lrange $members 0 [expr {$split - 1}]]
     set east_group [lrange $members [expr {$split + 1}] end]

@@ -19,11 +19,11 @@ set minimum_channel 80.0
 
 # Macro rows, north to south: name, orientation, edge and wrapper instances west to east
 # R0 has the macro pins on its lower edge and MX on its upper edge, so every pin edge faces a channel.
-# The word gap splits a row into a western group and an eastern group.
+# The word gap splits a row into a western group and an eastern group. Rows without a gap stand in columns.
 set macro_rows {
   north        R0 top    {u_pt0 u_dt0 u_dt1}
   centre_upper MX centre {u_pt1 u_dt2 u_dt3}
-  centre_lower R0 centre {u_fb0 u_fb1 gap u_ct0}
+  centre_lower R0 centre {u_fb0 u_fb1 u_ct0}
   south        MX bottom {u_fb2 u_fb3 gap u_ct1}
 }
 
