@@ -53,7 +53,7 @@ set pin_pitch 1.92
 # Power grid
 set rail_width 0.44
 set top1_width 2.2
-set top1_pitch 75.6
+set top1_pitch 37.8
 set top2_width 2.2
 set top2_pitch 75.6
 set macro_strap_width 2.0
@@ -79,6 +79,11 @@ set lockup_latch {sg13g2_dllrq_1 D GATE_N Q RESET_B}
 # Clock tree and repair
 set setup_margin 0.05
 set hold_margin 0.05
+
+# Timing ECO on the routed database
+# The margins cover the difference between OpenROAD's extraction here and sign-off's.
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
 
 # Global routing
 # The macros block Metal1 to Metal4, so every north-south net crosses the centre rows in their few vertical
