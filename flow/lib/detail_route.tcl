@@ -11,19 +11,9 @@ filler_placement $fill_cells
 global_connect
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
 
-# Route, then repair any antenna that the routed wires break and route again
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# Route, and leave any antenna that the routed wires break to the repair stage after it
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $reports/antenna_route.rpt]
-if {$antennas} {
-  puts "route: $antennas antenna violations after routing, repairing"
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
-  global_connect
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-  set antennas [check_antennas -report_file $reports/antenna_route.rpt]
-}
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set handle [open $reports/route_drc.rpt]

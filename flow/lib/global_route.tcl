@@ -15,14 +15,15 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 puts "route: after global routing, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-# Repair from the routed parasitics, rerouting only the nets that repair and legalization changed
+# Repair from the routed parasitics, rerouting only the nets that repair and legalization changed. The macros'
+# clock pins move first, so that setup and hold repair see the final clock arrivals.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+source $::env(ECO_TCL)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-source $::env(ECO_TCL)
 detailed_placement
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
 global_connect
