@@ -28,7 +28,7 @@ RTL_INCLUDES := $(foreach dir,$(shell jq -r '.inc[]?' $(DESIGN_JSON)),$(wildcard
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-.PHONY: synth floorplan pdn global-place place reports picture scan clock-tree global-route detail-route final signoff \
+.PHONY: synth floorplan pdn global-place place reports picture scan clock-tree global-route detail-route route-eco final signoff \
   ci-flow check-floorplan check-scan clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -111,6 +111,7 @@ scan: $(BUILD)/5_scan.odb
 clock-tree: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/6_groute.odb
 detail-route: $(BUILD)/6_route.odb
+route-eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(BUILD)/5_scan.stamp: $(BUILD)/5_place.odb FORCE
@@ -125,7 +126,10 @@ $(BUILD)/6_groute.stamp: $(BUILD)/6_cts.odb FORCE
 $(BUILD)/6_route.stamp: $(BUILD)/6_groute.odb FORCE
 	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
-$(BUILD)/6_final.stamp: $(BUILD)/6_route.odb FORCE
+$(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
+	@$(STAMP) $@ $< flow/lib/route_eco.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
+
+$(BUILD)/6_final.stamp: $(BUILD)/6_eco.odb FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
 
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.odb FORCE
@@ -155,6 +159,12 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.stamp
 	  || { echo "flow: FAIL: detailed routing, see $(LOGS)/6_route.log"; exit 1; }; \
 	  echo "flow: detailed routing took $$(( $$(date +%s) - start )) s"
 
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp
+	@echo "flow: timing ECO on the routed database"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/6_eco.log flow/lib/route_eco.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: timing ECO, see $(LOGS)/6_eco.log"; exit 1; }; \
+	  echo "flow: timing ECO took $$(( $$(date +%s) - start )) s"
+
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	@echo "flow: final database, netlist and extracted timing"
 	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/6_final.log flow/lib/final.tcl | $(PROGRESS) \
@@ -180,12 +190,21 @@ check-scan: $(BUILD)/5_scan.odb
 	@CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_scan.log scripts/check_floorplan.tcl | \
 	  grep --line-buffered -E '^(floorplan: [0-9]+ chains|FAIL|PASS|NOT CHECKED)'
 
-# Sign-off: the whole flow from an empty build folder to GDS, the scan targets, then every check
+# Sign-off: the flow to GDS, the project's own checks on the final design, then every check of the sign-off command
+# A clean checkout starts with an empty build folder, so this rebuilds every stage; in a used one the content stamps
+# redo only the stages whose inputs changed. An own check that fails does not stop the others or the sign-off run.
 SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS := check-scan four-state-final scan-shift bist-netlist utilization ir-drop-bist
 signoff:
-	@rm -rf $(BUILD)
-	@$(MAKE) --no-print-directory final check-scan
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
+	echo "signoff: own checks passed: $(OWN_CHECKS)"; exit $$status
 
 # Continuous integration: synthesis through global placement, then the constraint and layout checks
 ci-flow: $(BUILD)/4_gplace.odb

@@ -2,6 +2,9 @@
 include = ["signoff/galley_frc.limits.toml", "signoff/timing.toml", "signoff/crossings.toml"]
 design = "design.json"
 
+# The bench runs on both netlists four times each, and the decks read a 5 mm2 core, so every time-out is tripled
+patience = 3
+
 [files]
 synth = "build/flow/galley_frc/1_synth.v"
 odb = "build/flow/galley_frc/6_final.odb"
@@ -25,3 +28,8 @@ reason = "scan flip-flops, chains and lockup latches are added by the flow after
 [power]
 sources.VDD = [["TopMetal2", 463.360, 1769.040], ["TopMetal2", 1369.920, 1769.040], ["TopMetal2", 2276.480, 1769.040], ["TopMetal2", 916.640, 30.240], ["TopMetal2", 1823.200, 30.240]]
 sources.VSS = [["TopMetal2", 916.640, 1806.840], ["TopMetal2", 1823.200, 1806.840], ["TopMetal2", 463.360, 68.040], ["TopMetal2", 1369.920, 68.040], ["TopMetal2", 2276.480, 68.040]]
+
+# The kit's main rules; the extra ones take over an hour on a core of this size, and a release leaves them out
+# above 10,000 cells
+[decks]
+extra_rules = false

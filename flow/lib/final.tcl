@@ -1,7 +1,7 @@
 # Final stage
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage_corners 6_route
+load_stage_corners 6_eco
 set ::clock_tree_built 1
 read_scan_constraints
 set_propagated_clock [all_clocks]
@@ -24,3 +24,21 @@ report_worst_slack -max >> $reports/final.txt
 report_worst_slack -min >> $reports/final.txt
 report_design_area >> $reports/final.txt
 foreach line [split [exec grep -E "^(tns|wns|worst slack|Design area)" $reports/final.txt] "\n"] { puts "final: $line" }
+
+# Report the paths that the plan budgets: macro read paths and the decide stage
+set handle [open $reports/final_paths.txt w]
+foreach {label from to} {
+  "two-port macro read"     {u_dt*.u_macro u_ct*.u_macro u_fb*.u_macro} {}
+  "single-port macro read"  {u_pt*.u_macro} {}
+  "decide stage"            {u_dt*.a_rdata* u_decision.u_engine.u_slot8.* u_decision.u_engine.u_record8.*} {u_decision.u_engine.*}
+} {
+  set arguments [list -from [get_cells $from]]
+  if {$to ne ""} { lappend arguments -to [get_cells $to] }
+  set path [lindex [find_timing_paths {*}$arguments -path_delay max -corner slow] 0]
+  if {$path eq ""} { flow_fail "no $label path found" }
+  set line [format "%-24s worst setup slack %7.3f ns, from %s to %s" $label [expr {[$path slack] * 1e9}] \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  puts $handle $line
+  puts "final: $line"
+}
+close $handle
