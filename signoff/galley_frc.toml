@@ -26,8 +26,8 @@ reason = "scan flip-flops, chains and lockup latches are added by the flow after
 
 # Supply enters at five TopMetal2 taps per rail along the north and south edges, from the flow's power grid report
 [power]
-sources.VDD = [["TopMetal2", 463.360, 1769.040], ["TopMetal2", 1369.920, 1769.040], ["TopMetal2", 2276.480, 1769.040], ["TopMetal2", 916.640, 30.240], ["TopMetal2", 1823.200, 30.240]]
-sources.VSS = [["TopMetal2", 916.640, 1806.840], ["TopMetal2", 1823.200, 1806.840], ["TopMetal2", 463.360, 68.040], ["TopMetal2", 1369.920, 68.040], ["TopMetal2", 2276.480, 68.040]]
+sources.VDD = [["TopMetal2", 469.200, 1769.040], ["TopMetal2", 1387.440, 1769.040], ["TopMetal2", 2305.680, 1769.040], ["TopMetal2", 928.320, 30.240], ["TopMetal2", 1846.560, 30.240]]
+sources.VSS = [["TopMetal2", 928.320, 1806.840], ["TopMetal2", 1846.560, 1806.840], ["TopMetal2", 469.200, 68.040], ["TopMetal2", 1387.440, 68.040], ["TopMetal2", 2305.680, 68.040]]
 
 # The kit's main rules; the extra ones take over an hour on a core of this size, and a release leaves them out
 # above 10,000 cells

@@ -1,16 +1,17 @@
 # GALLEY-FRC floorplan settings
 
 # Outline
-# The core width is set from the first full pass; the die is 1.5 times as wide as tall.
-set core_width 2720.0
+# The first full pass (run r06) ended with 978,542 um2 of standard cells and 1,692,862 um2 of macros, which fill a
+# core 2,755 um wide to 53.1%. The die is 1.5 times as wide as tall.
+set core_width 2755.0
 set die_aspect 1.5
 set core_margin 10.0
 
 # Planned final area and utilization, for the floorplan check
-set planned_cell_area 955000.0
+set planned_cell_area 978542.0
 set planned_utilization 53.0
 set utilization_tolerance 2.0
-set area_growth_after_placement 1.175
+set area_growth_after_placement 1.213
 
 # Spines and channels
 set spine_width 170.0
@@ -73,7 +74,8 @@ set scan_wire_per_flop 25.0
 set scan_excluded {u_tap.*}
 set scan_plain_masters {sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_dfrbp_1}
 set scan_domains {core_clk ring_clk}
-set scan_first_stages {*_sync.stage* *_reset.stage?0?*}
+# Database names keep a backslash before each bracket (stage\[0\]), so the reset's first stage needs a second pattern.
+set scan_first_stages {*_sync.stage* *_reset.stage?0?* *_reset.stage??0??*}
 set lockup_latch {sg13g2_dllrq_1 D GATE_N Q RESET_B}
 
 # Clock tree and repair

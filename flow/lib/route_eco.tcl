@@ -9,9 +9,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Time the routed wires from extracted parasitics
+# A second extract_parasitics in one session left the timer on the first one's parasitics, so every extraction is
+# written out and read back for both corners.
+define_process_corner -ext_model_index 0 X
 proc extract_and_report {when} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build/6_eco.spef
+  read_spef -corner slow $::build/6_eco.spef
+  read_spef -corner fast $::build/6_eco.spef
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts [format "eco: %s, setup %.3f ns (TNS %.3f ns), hold %.3f ns" $when $setup [total_negative_slack -max] $hold]
@@ -76,15 +81,14 @@ if {$setup < 0 || $hold < 0 || $antennas} {
     repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 2 -verbose
     repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
   }]
-  lassign [extract_and_report "after the repair"] setup hold
 }
 
 # Repair the antennas that the new wires break, once more
 if {$antennas} {
   set antennas [repair_round "antennas" { repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10 }]
-  lassign [extract_and_report "after the antenna repair"] setup hold
 }
 
+# Save before the last extraction, which drops the router's patches from the database
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set handle [open $reports/eco_drc.rpt]
@@ -93,3 +97,4 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: $markers router violations, $antennas antenna violations"
 save_stage 6_eco
+extract_and_report "saved"
