@@ -155,9 +155,11 @@ drives each reset directly. `trst_n` resets the TAP directly, so the TAP leaves 
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle, wider than tall. With 1.69 mm2 of macros and about 0.63 mm2 of final cells at 53%
-utilization the core is about 4.4 mm2, roughly 2,560 by 1,710 um. The final cell area of the first full pass
-sets the outline at RTL freeze, because the clock tree and repair add 15 to 20% to the placed cells.
+The die is a 1.5:1 rectangle, wider than tall, and the core fills it to 53%. The first estimate, 1.69 mm2 of
+macros and about 0.63 mm2 of final cells, gave a core of about 4.4 mm2. The first full pass (run r06) ended with
+978,542 um2 of cells, clock tree, hold and repair buffers and antenna diodes included, 21% more than its scan
+netlist. With the macros that is 2.67 mm2, so the outline at RTL freeze is a die of 2,774.88 by 1,849.92 um and
+a core of 2,754.72 by 1,825.74 um, filled to 53.1%.
 
 The macros stand in four rows, with their pin edges facing two logic channels.
 
@@ -181,7 +183,12 @@ The macros stand in four rows, with their pin edges facing two logic channels.
      - FB2, FB3, a gap for the south pins, CT1
 
 The two centre rows stop short of the west and east edges, which leaves a west and an east spine of about 170 um
-joining the two channels.
+joining the two channels. The north row and both centre rows stand in three columns, each as wide as its widest
+macro, so that the two 112 um channels between the columns run straight through both centre rows. The macros
+block Metal1 to Metal4, so every north-south wire that does not use a spine crosses the centre rows in these
+channels. In the first full pass the lower centre row was packed west instead, its western channel overlapped
+the upper row's by 13 um only, and global routing took nets of a few hundred micrometres round the whole row
+(run r04, setup -4.00 ns). Lined up, the same netlist reached -0.10 ns at global route (run r05).
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +218,10 @@ Power
 -----
 
 Metal1 carries the cell rails. Metal5 straps run over the macros and join their Metal4 pins (VDD!, VDDARRAY!,
-VSS!). TopMetal1 straps run north to south and TopMetal2 straps east to west. Supply enters at five TopMetal2
+VSS!). TopMetal1 straps run north to south every 37.8 um a rail pair and TopMetal2 straps east to west every
+75.6 um, each 2.2 um wide, and the Metal1 rails join TopMetal1 through via stacks. The TopMetal1 pitch is set by
+the channels between the macro columns: at 75.6 um the rails of a 112 um channel reached few straps, and the
+drop at its clock buffers was 1.87% at the workload's power (estimate, run r05). Supply enters at five TopMetal2
 taps per rail, spread along the north and south edges, three on one edge and two on the other, alternating
 between the rails. Signals use Metal1 to Metal5 only. Static IR drop must stay under 2% of 1.2 V per rail at
 1.25 times the power of sustained back-to-back command frames, which is 1.6% at the workload's own power. The
@@ -231,6 +241,14 @@ Memory BIST runs on `core_clk` at 120 MHz. Each macro has a collar next to its p
 sequencer (10N operations), the compare on the registered read data, a sticky fail flag and the first failing
 address. The controller runs the collars in two groups of six, so that the macros' BIST power stays near the
 functional workload's. A full run takes about 10,300 `core_clk` cycles, about 1,700 `tck` cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass (run r06) on. Its bench runs, equivalence and RTL match, and the
+gate-level runs on both netlists passed there, with 97.1% of lines and 94.6% of branches covered. A later change
+to the RTL needs a reason from a timing or sign-off report, a review finding or a failing test, and its commit
+names it. Coverage runs with every landing.
 
 Verification
 ------------

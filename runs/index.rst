@@ -47,3 +47,23 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - not routed
      -
+   * - `r05 <r05_columns_and_grid.rst>`_
+     - global routing, centre rows in columns and TopMetal1 every 37.8 um
+     - 0.00 (worst slack +0.040, global route)
+     - 0.00
+     - -0.19
+     - 0
+     - not routed
+     - 964,203 (global route, 75.6 um grid)
+   * - `r06 <r06_first_signoff.rst>`_
+     - GDS and `make signoff` (SIGNOFF FAIL)
+     - -1.80 (sign-off, func, slow corner)
+     - -47.3
+     - -1.10 (shift, slow corner); -0.03 (func, fast corner)
+     - 0
+     - 6 markers (M2.a, M2.b)
+     - 978,542
+
+`runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
+`signoff run signoff/galley_frc.toml --record` (run r06), and the sign-off check `record` compares every later
+run with it.
