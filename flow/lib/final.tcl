@@ -36,8 +36,7 @@ foreach {label from to} {
   if {$to ne ""} { lappend arguments -to [get_cells $to] }
   set path [lindex [find_timing_paths {*}$arguments -path_delay max -corner slow] 0]
   if {$path eq ""} { flow_fail "no $label path found" }
-  set line [format "%-24s worst setup slack %7.3f ns, from %s to %s" $label [expr {[$path slack] * 1e9}] \
-    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  set line [format "%-24s worst setup slack %7.3f ns at %s" $label [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
   puts $handle $line
   puts "final: $line"
 }
