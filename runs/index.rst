@@ -63,6 +63,14 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 6 markers (M2.a, M2.b)
      - 978,542
+   * - `r07 <r07_frozen_outline_global_route.rst>`_
+     - global routing on the frozen outline
+     - 0.00 (worst slack +0.101, global route)
+     - 0.00
+     - -0.21
+     - 0
+     - not routed
+     -
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
 `signoff run signoff/galley_frc.toml --record` (run r06), and the sign-off check `record` compares every later

@@ -137,6 +137,6 @@ now hold that width. The [power] feed points of the sign-off configuration follo
 Not run
 -------
 
-The fixes after this run (reset first-stage pattern, saving before extraction, the new outline) have not been
-through the flow. A second trial from the same floorplan with the reset pattern fixed stopped in detailed
+The fixes after this run (reset first-stage pattern, saving before extraction, the new outline) went through
+global routing only (run r07). A second trial from the same floorplan with the reset pattern fixed stopped in detailed
 routing on two repair buffers whose pins no guide reached (DRT-0222); its cause is not found yet.
