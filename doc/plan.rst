@@ -290,6 +290,14 @@ sweep. Neither is proved unobservable. The `exchanges` run starts with the count
 models: a stale frame into a reused index, a frame naming an index that a later opener takes, and an opener
 right after the last index is freed.
 
+Two weaknesses were found by reading the netlist checks and are not covered by a test. The ring node can take a
+new packet while `ring_rst_n` holds the ring side in reset, so if a reset arrives just after a request has
+fallen, the core side could capture `reg_write` while it changes. A core reset in the middle of a status read
+clears the collars' results while the TAP's synchronized done flag can still read high for about two `tck`
+edges. The BIST simulation of the netlist (`make bist-netlist`) gives every flip-flop a random start-up value,
+because the collars' March registers have no reset and a zero-delay simulation cannot resolve their unknown
+start. An unknown that a flip-flop takes up before it has ever held a known value is therefore hidden there.
+
 The protocol models (`make model`) are described in model/README.rst.
 
 Units and their interfaces
