@@ -127,7 +127,7 @@ $(BUILD)/6_route.stamp: $(BUILD)/6_groute.odb FORCE
 	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
-	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/route_eco.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/eco_electrical.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
 
 $(BUILD)/6_final.stamp: $(BUILD)/6_eco.odb FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/final_report.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"

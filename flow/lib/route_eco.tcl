@@ -7,6 +7,7 @@
 # single round estimated +0.03 ns of setup, and the routed result gave -0.89 ns at sign-off).
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_electrical.tcl]
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set eco_round $::env(ECO_ROUND)
@@ -233,12 +234,19 @@ proc without_diodes {args} {
 # repair may not use the weakest buffer here: in run r09 and in the rounds of run r11 it put sg13g2_buf_1 on
 # routed nets of 150 to 345 fF on the worst paths (0.76 to 1.5 ns each), after timing their new wires short.
 set eco_weak_buffers {sg13g2_buf_1}
+# Pins that keep less than 5% of their slew or capacitance limit after repair_design get a stronger driver, or a
+# buffer beside a macro output (eco_electrical.tcl). The margin covers the change that routing makes to a net: in
+# a trial on run r13's final database it acted on 17 drivers, 11 of them on pins over their limit.
+set eco_electrical_margin 0.05
+set eco_electrical_buffer sg13g2_buf_4
+set eco_electrical_count 200
 repair_round "round $eco_round, timing and antennas" {
   shorten_idle_hold_cells
   repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
   set_dont_use $::eco_weak_buffers
   without_diodes repair_design
   unset_dont_use $::eco_weak_buffers
+  strengthen_drivers "round $::eco_round"
   repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 2 -verbose
   set_dont_use $::eco_weak_buffers
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
