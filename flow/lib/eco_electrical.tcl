@@ -6,12 +6,12 @@
 # capacitance pins (sg13g2_sdfrbpq_1 flip-flops and buffers driving 300 to 330 fF across the macro rows, and SRAM
 # data outputs over their 64 fF). The procedures here act on what the extraction shows instead: each pin within
 # a margin of its limit has its driver replaced by the next stronger cell of the same function (the kit doubles
-# max_capacitance from drive 1 to drive 2), and an SRAM output, which cannot be resized, gets a buffer beside its
-# pin so that the long wire hangs on the buffer.
+# max_capacitance from drive 1 to drive 2). A driver with no stronger cell (an SRAM output, sg13g2_o21ai_1, the
+# hold delay cells) gets a buffer beside its pin instead, so that the long wire hangs on the buffer.
 #
 # Settings, read from the caller's globals:
 #   eco_electrical_margin  fraction of a limit that a pin must keep (0.05: slack below 5% of the limit acts)
-#   eco_electrical_buffer  buffer put beside a macro output
+#   eco_electrical_buffer  buffer put beside a driver that has no stronger cell
 #   eco_electrical_count   pins read per check and corner; more pins within the margin stop the stage
 
 # Read the pins within the margin of their max_slew or max_capacitance limit, as {kind pin limit slack}, from the
@@ -70,68 +70,82 @@ proc stronger_master {master_name} {
   return $best
 }
 
-# Act on every pin within the margin: the driver of its net gets the next stronger cell, or, where the driver is
-# a macro output, a buffer beside the pin takes over all its loads. Returns the number of cells changed or added.
+# Put a buffer beside a driver pin and move every load of its net but the antenna diodes onto the buffer
+proc buffer_driver {driver_pin sta_net buffer} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] eq $::antenna_diode} continue
+    lappend loads $load
+  }
+  if {![llength $loads]} { flow_fail "[get_full_name $driver_pin] drives no cell" }
+  lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found x y
+  lassign [outside_macros $x $y] x y
+  insert_buffer -buffer_cell $::eco_electrical_buffer -net [get_full_name $sta_net] -load_pins $loads \
+    -location [list [microns $x] [microns $y]] -buffer_name $buffer
+}
+
+# Act on every pin within the margin: the driver of its net gets the next stronger cell, or, where there is none,
+# a buffer beside the driver takes over all its loads. Returns the number of cells changed or added.
 proc strengthen_drivers {label} {
   set acted [dict create]
   set resized 0
   set buffered 0
   set left 0
-  foreach entry [electrical_pins $::eco_electrical_margin] {
-    lassign $entry kind name limit slack
-    set slash [string last / $name]
-    if {$slash < 0} {
-      puts "eco: $label: port $name is within the margin of its $kind limit; left to the constraints"
-      incr left
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} { flow_fail "no single pin named $name" }
-    set sta_net [get_nets -quiet -of_objects $pin]
-    if {$sta_net eq ""} { flow_fail "pin $name is on no net" }
-    set net [sta::sta_to_db_net $sta_net]
-    set driver_pin [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
-    if {[llength $driver_pin] != 1} {
-      puts "eco: $label: net [get_full_name $sta_net] of $name has no single cell driver; left"
-      incr left
-      continue
-    }
-    set driver_cell [get_cells -of_objects $driver_pin]
-    set driver_name [get_full_name $driver_cell]
-    if {[dict exists $acted $driver_name]} continue
-    dict set acted $driver_name 1
-    set master [[sta::sta_to_db_inst $driver_cell] getMaster]
-    if {[$net getSigType] eq "CLOCK"} {
-      puts "eco: $label: $name ($kind, slack $slack of $limit) is on clock net [$net getName]; left to the clock tree"
-      incr left
-      continue
-    }
-    if {[$master isBlock]} {
-      set loads {}
-      foreach load [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
-        if {[get_property [get_cells -of_objects $load] ref_name] eq $::antenna_diode} continue
-        lappend loads $load
+  # A stronger cell loads its own input net more, which can take that net's driver over its limit in turn, so
+  # the pins are read again after each pass, up to three passes. A driver is acted on once: the net of a
+  # buffered driver keeps its extracted wire until the next round's extraction.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set acted_before [dict size $acted]
+    foreach entry [electrical_pins $::eco_electrical_margin] {
+      lassign $entry kind name limit slack
+      if {[dict exists $acted pin:$name]} continue
+      set slash [string last / $name]
+      if {$slash < 0} {
+        puts "eco: $label: port $name is within the margin of its $kind limit; left to the constraints"
+        incr left
+        dict set acted pin:$name 1
+        continue
       }
-      if {![llength $loads]} { flow_fail "macro output $name drives no cell" }
-      lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found x y
-      lassign [outside_macros $x $y] x y
-      incr buffered
-      set buffer electrical_buffer_${::eco_round}_$buffered
-      insert_buffer -buffer_cell $::eco_electrical_buffer -net [get_full_name $sta_net] -load_pins $loads \
-        -location [list [microns $x] [microns $y]] -buffer_name $buffer
-      puts "eco: $label: $name ($kind, slack $slack of $limit) gets $buffer beside the macro"
-      continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { flow_fail "no single pin named $name" }
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if {$sta_net eq ""} { flow_fail "pin $name is on no net" }
+      set net [sta::sta_to_db_net $sta_net]
+      set driver_pin [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+      if {[llength $driver_pin] != 1} {
+        puts "eco: $label: net [get_full_name $sta_net] of $name has no single cell driver; left"
+        incr left
+        dict set acted pin:$name 1
+        continue
+      }
+      set driver_cell [get_cells -of_objects $driver_pin]
+      set driver_name [get_full_name $driver_cell]
+      # One action for each driver pin (an SRAM has many output pins)
+      set driver_key [get_full_name $driver_pin]
+      if {[dict exists $acted $driver_key]} continue
+      dict set acted $driver_key 1
+      set master [[sta::sta_to_db_inst $driver_cell] getMaster]
+      if {[$net getSigType] eq "CLOCK"} {
+        puts "eco: $label: $name ($kind, slack $slack of $limit) is on clock net [$net getName]; left to the clock tree"
+        incr left
+        dict set acted pin:$name 1
+        continue
+      }
+      set stronger ""
+      if {![$master isBlock]} { set stronger [stronger_master [$master getName]] }
+      if {$stronger eq ""} {
+        incr buffered
+        set buffer electrical_buffer_${::eco_round}_$buffered
+        buffer_driver $driver_pin $sta_net $buffer
+        puts "eco: $label: $name ($kind, slack $slack of $limit): $buffer beside driver $driver_name ([$master getName])"
+        continue
+      }
+      replace_cell $driver_cell $stronger
+      incr resized
+      puts "eco: $label: $name ($kind, slack $slack of $limit): driver $driver_name [$master getName] -> $stronger"
     }
-    set stronger [stronger_master [$master getName]]
-    if {$stronger eq ""} {
-      puts "eco: $label: $name ($kind, slack $slack of $limit): driver $driver_name ([$master getName]) has no stronger cell; left"
-      incr left
-      continue
-    }
-    replace_cell $driver_cell $stronger
-    incr resized
-    puts "eco: $label: $name ($kind, slack $slack of $limit): driver $driver_name [$master getName] -> $stronger"
+    if {[dict size $acted] == $acted_before} break
   }
-  puts "eco: $label: $resized drivers strengthened, $buffered macro outputs buffered, $left pins left"
+  puts "eco: $label: $resized drivers strengthened, $buffered drivers buffered, $left pins left"
   return [expr {$resized + $buffered}]
 }

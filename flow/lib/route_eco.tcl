@@ -235,7 +235,7 @@ proc without_diodes {args} {
 # routed nets of 150 to 345 fF on the worst paths (0.76 to 1.5 ns each), after timing their new wires short.
 set eco_weak_buffers {sg13g2_buf_1}
 # Pins that keep less than 5% of their slew or capacitance limit after repair_design get a stronger driver, or a
-# buffer beside a macro output (eco_electrical.tcl). The margin covers the change that routing makes to a net: in
+# buffer beside a driver with no stronger cell (eco_electrical.tcl). The margin covers the change that routing makes to a net: in
 # a trial on run r13's final database it acted on 17 drivers, 11 of them on pins over their limit.
 set eco_electrical_margin 0.05
 set eco_electrical_buffer sg13g2_buf_4
