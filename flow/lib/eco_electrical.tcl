@@ -70,13 +70,11 @@ proc stronger_master {master_name} {
   return $best
 }
 
-# Put a buffer beside a driver pin and move every load of its net but the antenna diodes onto the buffer
+# Put a buffer beside a driver pin and move every load of its net onto the buffer, the antenna diodes too: a
+# diode left on the driver's side keeps the long wire there (in run r15's first round, PT0's A_DOUT[13] kept a
+# diode 317 um away and 65 fF of wire after its buffer went in 45 um from the pin)
 proc buffer_driver {driver_pin sta_net buffer} {
-  set loads {}
-  foreach load [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
-    if {[get_property [get_cells -of_objects $load] ref_name] eq $::antenna_diode} continue
-    lappend loads $load
-  }
+  set loads [get_pins -quiet -of_objects $sta_net -filter "direction==input"]
   if {![llength $loads]} { flow_fail "[get_full_name $driver_pin] drives no cell" }
   lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found x y
   lassign [outside_macros $x $y] x y
