@@ -54,7 +54,7 @@ Plan review
        unknown after power-up.
      - serious
      - A 512-cycle sweep of every table after reset, `fab_ready` as an output, and credits that start at zero.
-     - `core_reset` (passes), and the four-state simulation of the synthesized and final netlists (passes, runs r09 and r13)
+     - `core_reset` (passes), and the four-state simulation of the synthesized and final netlists (passes, runs r09, r13 and r17)
    * - R7
      - BIST entry breaks the macros' BIST_EN rule, and the tables are stale afterwards.
      - serious
@@ -65,7 +65,7 @@ Plan review
      - Scan ports in one south gap take 13 um of each flip-flop's 25 um of scan wire.
      - serious
      - Three scan port groups, and a budget of about 8 um of port wiring and 17 um between flip-flops.
-     - scan wire script on the stitched design, port wiring included: 22.3 um a flip-flop (run r13)
+     - scan wire script on the stitched design, port wiring included: 22.3 um a flip-flop (runs r13 and r17)
    * - R9
      - The sizing rule could pick 1,024 exchanges, which the floorplan cannot hold.
      - serious
@@ -86,27 +86,27 @@ Plan review
      - minor
      - Figure restated, capture registers within about 100 um, macros not clocked later than their capture
        registers.
-     - final database of run r13, OpenROAD's extraction scaled to sign-off's slow corner: two-port read path +0.089 ns (CT1), single-port +1.704 ns (PT0); the two-port margin is below the plan's 0.78 ns, and setup is met
+     - final database of run r17, OpenROAD's extraction scaled to sign-off's slow corner: two-port read path +0.095 ns (CT1), single-port +1.701 ns (PT0); the two-port margin is below the plan's 0.78 ns, and setup is met
    * - R13
      - Hold at the macro inputs needs about 1,000 delay cells that no budget held.
      - minor
      - Counted in the size and area budgets.
-     - clock tree and hold repair of run r12 (the tree of r13): 2,079 hold cells, 227 of them at macro inputs
+     - clock tree and hold repair of run r12 (the tree of r13 and r17): 2,079 hold cells, 227 of them at macro inputs
    * - R14
      - The outline was sized before the clock tree and repair, so the final utilization would be 55%.
      - minor
      - 53% is measured on the final routed design, and the outline is set from the first full pass.
-     - `make utilization` on the routed design of run r13: 52.93% against 53% within one point
+     - `make utilization` on the routed design of run r17: 52.94% against 53% within one point
    * - R15
      - The supply taps were read as ten per rail, and BIST power had no budget.
      - minor
      - Five TopMetal2 taps per rail in all, BIST in two groups of six macros, drop during BIST reported.
-     - sign-off IR drop with the five feed points in run r13: VDD 0.72%, VSS 0.63% against 1.6%; `make ir-drop-bist`: VDD 1.06% and 1.08% in the two BIST groups, 1.32% and 1.34% at 1.25 times the power (estimate)
+     - sign-off IR drop with the five feed points in run r17: VDD 0.72%, VSS 0.63% against 1.6%; `make ir-drop-bist`: VDD 1.06% and 1.08% in the two BIST groups, 1.32% and 1.34% at 1.25 times the power (estimate)
    * - R16
      - The status link's margin and the device-table bank spacing were misstated.
      - minor
      - One cycle of margin on the status link, banks about 1,100 um apart, decide path about 4.8 ns.
-     - final database of run r13: the decide stage meets setup by 1.143 ns at the device engine's update gate (OpenROAD's extraction scaled to the slow corner)
+     - final database of run r17: the decide stage meets setup by 1.186 ns at the device engine's update gate (OpenROAD's extraction scaled to the slow corner)
    * - R17
      - A request header that arrives while `ring_rst_n` holds the ring node in reset is taken, so the held
        operation can change under a core access that the reset has cut off, and the core side could capture

@@ -7,10 +7,9 @@ on its west edge, talks to the adapter fabric on its east edge, and has the regi
 functional clocks and the resets on its south edge. Its ports and their behaviour are specified in the
 interface document (GALLEY-FRC interface), and the design behind them in the plan (GALLEY-FRC plan).
 
-The block is not signed off yet, and each figure below names its run. Run r13 is the last full pass to GDS on
-the frozen outline; the clock latency and port slack tables come from it. Power and IR drop come from run r09,
-the release run of v1.0 (r13 read 67.53 mW and VDD 0.72%), and the pin positions from run r07, which placed the
-frozen outline.
+The block is signed off (run r17: SIGNOFF PASS), and each figure below names its run. Run r17 is the final pass
+to GDS on the frozen outline; the clock latency, port slack, power and IR drop tables come from it, and the pin
+positions from run r07, which placed the frozen outline.
 
 Outline and orientation
 -----------------------
@@ -247,7 +246,7 @@ r06, without them, had `ring_clk` 1.58 ns early and hold misses of up to -1.10 n
 also times hold between the two clocks in every stage, so that repair fixes what remains.
 
 The port budgets below count from the mean arrival of each clock at the block's registers, so balance the
-chip's registers that talk to a copy against that mean. The figures are from run r13's clock report: func mode,
+chip's registers that talk to a copy against that mean. The figures are from run r17's clock report: func mode,
 slow corner, derates removed, on the extraction scaled to the slow corner as sign-off scales it.
 
 .. list-table::
@@ -260,14 +259,14 @@ slow corner, derates removed, on the extraction scaled to the slow corner as sig
      - Latest (ns)
    * - `core_clk`
      - 7,307
-     - 2.41
-     - 3.04
+     - 2.40
+     - 3.03
      - 4.05
    * - `ring_clk`
      - 136
-     - 2.59
+     - 2.60
      - 2.68
-     - 2.93
+     - 2.92
    * - `tck`
      - 155
      - 1.85
@@ -311,7 +310,7 @@ after it, counted from the mean clock arrival above. With a minimum of 0 the blo
 input changes no earlier than the clock edge and that an output may change right after it, so the hold time of
 the chip's registers must come from the chip's wire and buffers. The block assumes an sg13g2_buf_4 driving
 each input and 10 fF on each output, so put a buffer next to each pin instead of loading it with a long wire.
-The slack is the block's, from run r13's final timing report (`reports/final_ports.txt`): the slow corner, the
+The slack is the block's, from run r17's final timing report (`reports/final_ports.txt`): the slow corner, the
 flow's constraints, OpenROAD's timer on the extraction scaled as sign-off's slow corner.
 
 .. list-table::
@@ -321,17 +320,17 @@ flow's constraints, OpenROAD's timer on the extraction scaled as sign-off's slow
      - Clock
      - Outside, max
      - Outside, min
-     - Slack in r13 (ns)
+     - Slack in r17 (ns)
    * - `rx_*`, in
      - `core_clk`
      - 3.7 ns
      - 0
-     - +1.76
+     - +1.78
    * - `st_*`, out
      - `core_clk`
      - 3.3 ns
      - 0
-     - +3.63
+     - +3.60
    * - `fab_*`, out
      - `core_clk`
      - 5.4 ns
@@ -341,12 +340,12 @@ flow's constraints, OpenROAD's timer on the extraction scaled as sign-off's slow
      - `core_clk`
      - 5.4 ns
      - 0
-     - +1.11
+     - +1.13
    * - `ring_in_*`, in
      - `ring_clk`
      - 16.0 ns
      - 0
-     - +20.01
+     - +19.95
    * - `ring_out_*`, out
      - `ring_clk`
      - 16.0 ns
@@ -361,7 +360,7 @@ flow's constraints, OpenROAD's timer on the extraction scaled as sign-off's slow
      - `tck`, rising edge
      - 15.0 ns
      - 0
-     - +8.63
+     - +8.62
    * - `scan_in`, `scan_en`, `test_mode`, in
      - `core_clk`
      - 40% of the period
@@ -461,14 +460,14 @@ names.
      - Value
      - Run
    * - power on the workload, one copy, typical corner
-     - 67.88 mW (about 272 mW for four copies)
-     - r09
+     - 67.52 mW (about 270 mW for four copies)
+     - r17
    * - static IR drop at the workload's power
-     - VDD 0.71% (8.5 mV), VSS 0.63%, against 1.6%
-     - r09
+     - VDD 0.72% (8.7 mV), VSS 0.63%, against 1.6%
+     - r17
    * - drop during memory BIST, estimate
-     - VDD 0.77% and 0.79% in the two groups of six macros
-     - r09
+     - VDD 1.06% and 1.08% in the two groups of six macros
+     - r17
 
 Routing over the block
 ----------------------

@@ -46,10 +46,10 @@ along a chain. Its enable is the launching flip-flop's clock, active low, so it 
 is low and holds the bit through the high phase. It adds no shift cycle. A chain's length below counts
 flip-flops only, and the longest chain sets 465 shift cycles a pattern.
 
-The table comes from the final database of run r13. The index of a latch's position counts the chain's flip-flops from 0 at `scan_in`. The first flip-flop is the one next to
+The table comes from the final database of run r13, and `make views` on run r17 wrote the same table. The index of a latch's position counts the chain's flip-flops from 0 at `scan_in`. The first flip-flop is the one next to
 `scan_in`, and the last one, next to `scan_out`, is the first bit that the tester sees after a capture.
 
-.. Chain table written by scripts/scan_def.tcl (make scan-def) from the final database of run r13.
+.. Chain table written by scripts/scan_def.tcl (make scan-def) from the final database of run r13; the same for run r17.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +307,8 @@ the edge is the one seen inside the block after the clock tree.
      - strobe the output 16 ns before the next edge
 
 Every output also has a minimum output delay of 0, so the tester may expect an output to hold its old value up to
-the clock edge. In run r13 shift and capture meet setup and hold at every corner (sign-off: setup +0.123 ns,
-hold +0.060 ns over all modes), and the port windows are met. In run r09 hold missed by 0.10 ns at the fast
+the clock edge. In run r17 shift and capture meet setup and hold at every corner (sign-off: setup +0.129 ns,
+hold +0.061 ns over all modes), and the port windows are met. In run r09 hold missed by 0.10 ns at the fast
 corner on two endpoints inside the block.
 
 Memory BIST
@@ -577,6 +577,10 @@ netlist).
      - unknown
      - PASS, all 12 macros, the SVF replayed in 2,208 `tck` and 13,254 `core_clk` cycles
      - 23 s
+   * - final netlist, run r17
+     - unknown
+     - PASS, all 12 macros, the SVF replayed in 2,208 `tck` and 13,254 `core_clk` cycles
+     - 24 s
 
 In every run that passed, the replay took 2,208 `tck` and 13,254 `core_clk` cycles. The collars of run r06 have
 no reset on their March address registers, and from unknown start values MBIST_CTRL never reads done. The random start values hide that, and they would hide any other register that never loses an unknown,
