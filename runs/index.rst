@@ -108,7 +108,16 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 0 (routing and DRC); 0 antenna nets
      - 969,272
+   * - `r15 to r18 <r15_r17_electrical.rst>`_
+     - electrical step in the repair rounds; r17: GDS and `make signoff` on r13's stages up to detailed routing
+       (SIGNOFF PASS with the pending rows removed); r18: the same commit from an empty build folder
+     - 0.00 (worst slack +0.1285, sign-off, func, slow corner)
+     - 0.00
+     - +0.061
+     - 0
+     - 0 (routing and DRC); 0 antenna nets
+     - 969,536
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
-`signoff run signoff/galley_frc.toml --record` (run r13), and the sign-off check `record` compares every later
+`signoff run signoff/galley_frc.toml --record` (run r17), and the sign-off check `record` compares every later
 run with it.

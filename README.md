@@ -8,13 +8,13 @@ owning processor, or a status request to the transmit side. The ASIC carries fou
 `galley_frc`, in IHP SG13G2 at 120 MHz, with 12 SRAM macros, 16 scan chains and memory BIST through an IEEE
 1149.1 TAP.
 
-![Final routed layout of run r13: four macro rows in three columns, cell rows filled](runs/r13_final.png)
+![Final routed layout of run r17: four macro rows in three columns, cell rows filled](runs/r17_final.png)
 
-The design is not signed off. The last full pass (run r13) went to GDS and through `make signoff`: setup
-(+0.123 ns) and hold (+0.060 ns) are met in every mode and corner, no antenna net is left, routing, DRC and LVS
-are clean, and every own check passes. One check stays open in signoff/pending: electrical, with 5 pins over the
-slew limit and 9 over their capacitance limit (worst 330.5 fF against 300 fF). The release v1.0 (below) is the
-earlier run r09.
+The block is signed off: `signoff run signoff/galley_frc.toml --record` on the final database of run r17 gave
+SIGNOFF PASS, with signoff/pending empty. Setup (+0.129 ns) and hold (+0.061 ns) are met in every mode and
+corner, no pin is over its slew or capacitance limit, no antenna net is left, routing, DRC and LVS are clean, and
+every own check passes. A clean checkout of the same flow (run r18, empty build folder) gave SIGNOFF PASS
+from `make signoff`, with a final netlist and DEF identical to r17's.
 
 ## Targets
 
@@ -22,25 +22,25 @@ earlier run r09.
 |---|---|---|---|
 | decision interval, back to back on one device | 4 cycles | 4.0 | bench `+test=workload` |
 | decision latency, last header word to decision | 12 cycles | 11 | bench `+test=workload` |
-| memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r13 |
-| setup, every mode, slow corner | 0 | +0.123 ns | r13 |
-| hold, every mode, slow and fast corners | 0 | +0.060 ns | r13 |
-| clock slew | 150 ps | 112 ps (typical corner), 143 ps (slow corner), clock report | r13 |
-| core_clk skew at port registers | 0.5 ns | 0.26 ns (slow corner, clock report) | r13 |
-| cells after scan | about 31,000 (planned 34,500 from r01) | 33,621 without buffers and ties | r13 |
-| utilization on the routed design | 53% | 52.93% | r13 |
-| outline | 1.5:1 at 53% | 2,774.88 x 1,849.92 um | r13 |
-| static IR drop per rail | 1.6% at the workload's power | VDD 0.72%, VSS 0.63% | r13 |
-| IR drop during memory BIST (estimate) | 2% at 1.25 times the power | VDD 1.34% at 1.25 times | r13 |
-| power on the workload | | 67.53 mW (typical corner) | r13 |
-| scan chains | 16, within 1% | 464 to 465 flip-flops (0.22%), 14 lockup latches | r13 |
-| scan wire a flip-flop, port wiring included | 25 um | 22.3 um | r13 |
-| line and branch coverage | 90% | 97.1% and 94.6% | r13 |
-| DRC, LVS, routing, antennas | clean | clean, no antenna net | r13 |
-| slew and capacitance limits | Liberty's | 5 slew and 9 capacitance pins over (open) | r13 |
+| memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r17 |
+| setup, every mode, slow corner | 0 | +0.129 ns | r17 |
+| hold, every mode, slow and fast corners | 0 | +0.061 ns | r17 |
+| clock slew | 150 ps | 117 ps (typical corner), 147.7 ps (slow corner), clock report | r17 |
+| core_clk skew at port registers | 0.5 ns | 0.25 ns (slow corner, clock report) | r17 |
+| cells after scan | about 31,000 (planned 34,500 from r01) | 33,621 without buffers and ties | r17 |
+| utilization on the routed design | 53% | 52.94% | r17 |
+| outline | 1.5:1 at 53% | 2,774.88 x 1,849.92 um | r17 |
+| static IR drop per rail | 1.6% at the workload's power | VDD 0.72%, VSS 0.63% | r17 |
+| IR drop during memory BIST (estimate) | 2% at 1.25 times the power | VDD 1.34% at 1.25 times | r17 |
+| power on the workload | | 67.52 mW (typical corner) | r17 |
+| scan chains | 16, within 1% | 464 to 465 flip-flops (0.22%), 14 lockup latches | r17 |
+| scan wire a flip-flop, port wiring included | 25 um | 22.3 um | r17 |
+| line and branch coverage | 90% | 97.1% and 94.6% | r17 |
+| DRC, LVS, routing, antennas | clean | clean, no antenna net | r17 |
+| slew and capacitance limits | Liberty's | no pin over | r17 |
 
-Each figure of r13 comes from its `make signoff`, recorded in runs/r13_rounds_signoff.rst. r13 took the stages up
-to detailed routing from run r12, which ran them from an empty build folder (runs/r10_repair_rounds_and_corners.rst).
+Each figure of r17 comes from its `make signoff` and its `--record` run, recorded in runs/r15_r17_electrical.rst.
+r17 took the stages up to detailed routing from run r13, whose stages came from run r12's empty build folder.
 
 ## RTL freeze
 
@@ -60,7 +60,7 @@ SIGNOFF PASS counts as signed off.
 | `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,coverage,mutants`, the bound checks, the flow through global placement with its checks (`make ci-flow`), the bad cases of those checks, the four-state simulation, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, placement, placed timing reports and the picture, in `build/flow/galley_frc` |
 | `make final` | the flow on to scan, clock tree, global and detailed routing, repair on the routed database in up to three rounds, the final database, netlist, SPEF (nominal, and copies scaled for the slow and fast corners) and GDS |
-| `make signoff` | `make final`, the project's own checks (`check-scan`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`) and every sign-off check, into `build/signoff/full`; about two hours from an empty build folder |
+| `make signoff` | `make final`, the project's own checks (`check-scan`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`) and every sign-off check, into `build/signoff/full`; 1 h 38 min from an empty build folder with `THREADS=8` (run r18) |
 | `make views` | the hand-off views from the final database into `build/views`: GDS, LEF, Liberty for three corners, netlists, SPEF, the SDC of each mode, the scan definition and the BIST SVF, and their read-back check |
 | `make bound-checks` | the bench against the RTL with the assertions and planted fault of `tb/tb_bound_checks.svh` (part of `make test`) |
 | `make synth EXCHANGES=256` | synthesis at another number of open exchanges |
@@ -98,18 +98,19 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 
 ## Open
 
-Listed in signoff/pending with its figures, from run r13 (runs/r13_rounds_signoff.rst):
-
-- electrical: 5 pins over the slew limit (worst 2.57 ns against 2.51 ns) and 8 over 300 fF at the slow corner,
-  and DT3's A_DOUT[30] at 64.7 fF against 64 fF at the typical corner. The repair stage's third and last round
-  still counted 9 capacitance pins after its repair_design, which times the nets that it changes without their
-  wires (EST-0027).
-
-Known weaknesses are listed in doc/plan.rst, Verification, and the flow's in the run records. The kit's extra DRC
-rules and density were not run.
+signoff/pending is empty. The kit's extra DRC rules and density were not run: the sign-off configuration sets
+`extra_rules = false`, since they take over an hour on a core of this size. Known weaknesses are listed in doc/plan.rst, Verification, and the flow's in the
+run records (runs/r15_r17_electrical.rst for the last runs): among them, the clock slew at registers is
+147.7 ps against the 150 ps limit at the slow corner; the two-port macro read path has +0.095 ns in the flow's
+final report against the plan's margin of 0.78 ns; and a stricter copy of the kit's antenna deck, which counts a
+diode only where it joins at the checked layer, marks two gates inside FB1 and PT1 at ratios of 239.6 and 229.2
+against 200 (sign-off's antenna check passes).
 
 ## Release
 
+v1.1, tagged `v1.1`, is the first signed-off release. Its flow is that of commit 6445fca; its sign-off record is
+run r17 (SIGNOFF PASS, runs/signoff.csv) and its clean-checkout `make signoff` is run r18. `make views` builds
+the hand-off views from its final database.
+
 v1.0 is commit 20957b8, tagged `v1.0`. Its clean-checkout `make signoff` is run r09. It is not signed off: the
-rows antenna, slack and electrical of signoff/pending were open. The flow of run r13 came after it and is not
-tagged.
+rows antenna, slack and electrical of signoff/pending were open.
