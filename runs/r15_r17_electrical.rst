@@ -23,7 +23,7 @@ Runs
      - Result
    * - trial
      - cfb7ac7
-     - the electrical step alone in a session on r13's final database and its extraction, no routing
+     - the electrical step alone in an OpenROAD run on r13's final database and its extraction, no routing
      - acted on 17 drivers, 11 of them on pins over their limit; 0 slew pins left, and 2 capacitance pins on SRAM
        output nets whose extracted wire was still the old one
    * - r15
@@ -190,7 +190,7 @@ Weaknesses seen in these runs
   r17, and no run measured how far routing moves a changed net.
 - The clock slew at registers rose from 143 to 147.7 ps at the slow corner against the 150 ps limit; the trees
   were not changed, and the cause (resized flip-flops' clock pins, moved cells) was not read.
-- "0 routed wires removed" in the antenna passes: a session on r13's routed database (223 antenna nets) counted
+- "0 routed wires removed" in the antenna passes: an OpenROAD run on r13's routed database (223 antenna nets) counted
   50,521 nets with routed wires before `repair_antennas` and 50,298 after it, so `repair_antennas` removes the
   wires of the nets that it gives diodes itself, and the repair stage finds none left to remove on those nets.
 - The rounds still stop at three, and the repair stage's last output is first timed by the final stage's
