@@ -26,6 +26,15 @@ SETUP := flow/lib/setup.tcl $(CONFIG) $(SETTINGS)
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 RTL_INCLUDES := $(foreach dir,$(shell jq -r '.inc[]?' $(DESIGN_JSON)),$(wildcard $(dir)/*))
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# Constraint files that the stages read, each with the files it sources
+# The mode files are left out of the layout stamps, since only the reports, views and sign-off read them.
+sdc_reads = $(sort $(1) $(foreach file,$(1),$(call sdc_reads,$(shell sed -n \
+  -e 's|^ *source \[file join \$$constraints \([^]]*\)\] *$$|constraints/\1|p' -e 's|^ *source \(/[^ ]*\) *$$|\1|p' $(file)))))
+FLOW_SDC_FILES := $(call sdc_reads,$(FLOW_SDC))
+SCAN_SDC_FILES := $(call sdc_reads,$(FLOW_SDC) $(SCAN_SDC))
+REPORT_SDC_FILES := $(call sdc_reads,$(foreach mode,$(REPORT_MODES),constraints/$(mode).sdc))
+
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 .PHONY: synth floorplan pdn global-place place reports picture scan clock-tree global-route detail-route route-eco final signoff \
@@ -54,13 +63,13 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/lib/pdn.tcl $(SETUP) $(PDN_TCL) -- "$$(openroad -version)"
 
 $(BUILD)/4_gplace.stamp: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/lib/global_place.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/global_place.tcl $(SETUP) $(FLOW_SDC_FILES) -- "$$(openroad -version)"
 
 $(BUILD)/5_place.stamp: $(BUILD)/4_gplace.odb FORCE
-	@$(STAMP) $@ $< flow/lib/detail_place.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/detail_place.tcl $(SETUP) $(FLOW_SDC_FILES) -- "$$(openroad -version)"
 
 $(BUILD)/6_report.stamp: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< flow/lib/report.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/report.tcl $(SETUP) $(REPORT_SDC_FILES) -- "$$(openroad -version)"
 
 $(BUILD)/6_picture.stamp: $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_place.def flow/lib/picture.py $(CONFIG)
@@ -115,22 +124,22 @@ route-eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(BUILD)/5_scan.stamp: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< flow/lib/scan.tcl $(SETUP) $(SDC_FILES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/scan.tcl $(SETUP) $(FLOW_SDC_FILES) -- "$$(openroad -version)"
 
 $(BUILD)/6_cts.stamp: $(BUILD)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/lib/clock_tree.tcl $(CLOCK_TCL) $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/clock_tree.tcl $(CLOCK_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_groute.stamp: $(BUILD)/6_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lib/global_route.tcl $(ECO_TCL) $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/global_route.tcl $(ECO_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_route.stamp: $(BUILD)/6_groute.odb FORCE
-	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
-	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/eco_electrical.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/eco_electrical.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
 
 $(BUILD)/6_final.stamp: $(BUILD)/6_eco.odb FORCE
-	@$(STAMP) $@ $< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/final_report.tcl $(SETUP) $(SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/final_report.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
 
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/6_final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) -- "$$(klayout -v)"
@@ -210,7 +219,7 @@ check-scan: $(BUILD)/5_scan.odb
 # A clean checkout starts with an empty build folder, so this rebuilds every stage; in a used one the content stamps
 # redo only the stages whose inputs changed. An own check that fails does not stop the others or the sign-off run.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS := check-scan four-state-final scan-shift bist-netlist utilization ir-drop-bist clock-report
+OWN_CHECKS := check-scan four-state-final scan-shift bist-netlist utilization ir-drop-bist clock-report scan-enable
 signoff:
 	@$(MAKE) --no-print-directory final
 	@failed=""; \

@@ -8,8 +8,8 @@ set ring_with_core 1
 set ring_core_hold 0
 source [file join $constraints clocks.sdc]
 
-# Capture through the functional paths
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, unlike the other modes, so that each change between shift and capture is timed at the
+# tester's period to every scan multiplexer and clock gate. The shift paths are then timed in this mode too.
 # Hold test mode on, so that the tester drives every reset directly
 set_case_analysis 1 [get_ports test_mode]
 

@@ -224,7 +224,7 @@ Clocks and modes
    * - `scan_en`
      - 0
      - 1
-     - 0
+     - free, timed from its port window
      - 0
    * - `test_mode`
      - 0

@@ -139,8 +139,10 @@ Clocks, resets and modes
 In func and bist the three clocks are asynchronous to each other. In shift and capture the tester drives
 `core_clk` and `ring_clk` from one 20 MHz source, so the constraints time them together, while `tck` stays
 asynchronous. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock in every mode. Shift holds
-`scan_en` and `test_mode` at 1, capture holds `scan_en` at 0 and `test_mode` at 1, and func and bist hold both at
-0. Bist also holds the macros' BIST enables at 1. Every mode closes at the slow corner (1.08 V, 125 C) with 5%
+`scan_en` and `test_mode` at 1, and func and bist hold both at 0. Capture holds only `test_mode` at 1 and leaves
+`scan_en` free, so that its change between shift and capture is timed at the 50 ns tester period to every scan
+multiplexer and clock gate. The flow does not repair paths from `scan_en`, because it times at the 120 MHz
+functional period, where `scan_en` never switches. Bist also holds the macros' BIST enables at 1. Every mode closes at the slow corner (1.08 V, 125 C) with 5%
 on-chip variation, and hold closes at the fast corner (1.32 V, -40 C) too.
 
 The domains meet only in three places, each through `sync_2ff`: the ring bridge's request and acknowledge

@@ -246,9 +246,15 @@ scan-shift simulation of run r06 held `trst_n` at 1 with `tck` stopped, which al
 Capture is not at speed. It runs at the shift frequency, so the tester gives no launch and capture pair at 120
 MHz.
 
-`scan_en` and `test_mode` are held by case analysis in every timing mode, and no path from them is timed. Change
-`scan_en` only while the clocks are stopped, and leave at least one tester period (50 ns) before the next
-clock edge, so that the scan multiplexers and clock gates have settled.
+The capture constraints hold only `test_mode` and leave `scan_en` free, so each change of `scan_en` is timed at
+the 50 ns tester period to every scan flip-flop and clock gate. You can change `scan_en` in the same window as
+`scan_in` (5 ns to 20 ns after the rising edge of `core_clk`) with the clocks running, and no dead period is
+needed before the next edge. In the sign-off timing of the final layout (run r17's database with these
+constraints) the paths from `scan_en` to the 7,429 scan flip-flops and 163 clock gates have at least 23.1 ns of
+setup slack at the slow corner and 5.1 ns of hold slack at the fast corner. `make scan-enable` reports, for
+capture mode on the final database, the SCE pins that `scan_en` reaches, any of them without a timed path, and
+the worst setup and hold slack at the slow and fast corners. Keep `tck` stopped at 0 while `scan_en` changes,
+because the TAP's clock gate takes its test enable from `scan_en` and is not timed against the tester clock.
 
 Port timing
 ~~~~~~~~~~~

@@ -131,14 +131,16 @@ foreach pin [all_registers -data_pins] {
   if {![dict exists $async $name]} { dict set data_pins $name [get_full_name [$pin instance]] }
 }
 
-# Find the port registers, clock sources aside
+# Find the port registers, clock sources and the scan enable aside
+# scan_en reaches every scan flip-flop in capture, where its 10% to 40% window of the 50 ns tester period leaves
+# over 20 ns of slack, so it sets no port budget that the skew limit protects.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { dict set clock_sources [get_full_name $source] 1 }
 }
 set port_registers {}
 foreach port [all_inputs] {
-  if {[dict exists $clock_sources [get_full_name $port]]} continue
+  if {[dict exists $clock_sources [get_full_name $port]] || [get_full_name $port] eq "scan_en"} continue
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
     set name [get_full_name $pin]
     if {[dict exists $data_pins $name]} { dict set port_registers [dict get $data_pins $name] 1 }

@@ -15,7 +15,7 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan capture at 20 MHz from the tester
+# Scan capture at 20 MHz from the tester, with scan_en free, so that its change is timed to every SCE pin
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
