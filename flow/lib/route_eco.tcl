@@ -22,21 +22,177 @@ set block [ord::get_db_block]
 read_spef -corner slow $build/${eco_in}_slow.spef
 read_spef -corner fast $build/${eco_in}_fast.spef
 
-# Check the antennas into antenna_eco.rpt, which is written empty when no net breaks a rule
+# Read each macro input's gate area and its metal inside the macro from the macro LEFs. A pin with gates at several
+# layers is taken at its lowest gate layer with all its gate area.
+proc macro_antenna_areas {} {
+  set areas [dict create]
+  foreach lef $::env(MACRO_LEFS) {
+    set handle [open $lef]
+    set macro ""
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+      if {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+        if {![dict exists $areas $macro $pin gate]} {
+          dict set areas $macro $pin gate 0.0
+          dict set areas $macro $pin gate_layer $layer
+        }
+        dict set areas $macro $pin gate [expr {[dict get $areas $macro $pin gate] + $area}]
+      } elseif {[regexp {^\s*ANTENNAPARTIALMETALAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+        dict set areas $macro $pin metal $layer $area
+      }
+    }
+    close $handle
+  }
+  if {![dict size $areas]} { flow_fail "no antenna areas in $::env(MACRO_LEFS)" }
+  return $areas
+}
+set macro_areas [macro_antenna_areas]
+
+# Macro inputs whose antenna ratio counts over this limit get a buffer
+# check_antennas leaves out the metal inside a macro (ANTENNAPARTIALMETALAREA), so it passed FB1's A_ADDR[4] and
+# PT1's A_ADDR[7] in run r17 at 165 and 166, which the kit's deck, counting a diode only where it joins at the layer
+# checked, read as 239.6 and 229.2. The limit keeps the 10% margin of repair_antennas under the rule's 200; on
+# r17 the deck read up to 7.6 more than this sum.
+set eco_macro_antenna_limit 180.0
+
+# Add a macro input's own metal to the ratios that check_antennas gives its pin, layer by layer, and sum the
+# layers from the gate's layer up at which no diffusion has joined the pin's wire yet, as the deck does. A layer that
+# the wire does not use keeps the state of the layer below it.
+proc macro_pin_ratio {report name gate_level gate internal} {
+  set tech [ord::get_db_tech]
+  set inside 0
+  set found 0
+  set layer ""
+  set partial ""
+  set layers [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> other]} {
+      set inside [expr {$other eq $name}]
+      if {$inside} { set found 1 }
+      continue
+    }
+    if {!$inside} continue
+    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+      set partial ""
+      continue
+    }
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} continue
+    if {$partial eq "" && [regexp {Partial area ratio:\s+(\S+)} $line -> partial]} continue
+    if {![regexp {Required ratio:\s+(\S+)\s+\(Cumulative area\)} $line -> required]} continue
+    if {$partial eq ""} { flow_fail "no partial area ratio for $name on $layer" }
+    set open [expr {abs($required - [[$tech_layer getDefaultAntennaRule] getCAR]) < 0.01}]
+    dict set layers [$tech_layer getRoutingLevel] [list $partial $open]
+  }
+  if {!$found || ![dict size $layers]} { flow_fail "check_antennas gave no figures for $name" }
+
+  set sum 0.0
+  set worst 0.0
+  set worst_layer ""
+  set protected 0
+  foreach tech_layer [$tech getLayers] {
+    if {[$tech_layer getType] ne "ROUTING"} continue
+    set level [$tech_layer getRoutingLevel]
+    set partial 0.0
+    if {[dict exists $layers $level]} {
+      lassign [dict get $layers $level] partial open
+      if {!$open} { set protected 1 }
+    }
+    if {$protected || $level < $gate_level} continue
+    set own 0.0
+    if {[dict exists $internal [$tech_layer getName]]} { set own [expr {[dict get $internal [$tech_layer getName]] / $gate}] }
+    set sum [expr {$sum + $partial + $own}]
+    if {$sum > $worst} {
+      set worst $sum
+      set worst_layer [$tech_layer getName]
+    }
+  }
+  list $worst $worst_layer
+}
+
+# Write the macro inputs over the limit into antenna_macro.rpt in check_antennas' form, and count them. Pins on nets
+# that check_antennas flags itself are left to the diodes of repair_antennas, and read again in the next round: on
+# run r17's routed database 69 pins were over the limit, most of them on such nets, and 22 were left at the end.
+proc count_macro_antennas {flagged} {
+  set reports [dict create]
+  set count 0
+  set left 0
+  set handle [open $::reports/antenna_macro.rpt w]
+  foreach inst [all_macros] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $::macro_areas $master $pin gate]} continue
+      set net [[$iterm getNet] getName]
+      if {![dict exists $reports $net]} {
+        utl::redirectStringBegin
+        check_antennas -net $net -verbose
+        dict set reports $net [utl::redirectStringEnd]
+      }
+      set internal {}
+      if {[dict exists $::macro_areas $master $pin metal]} { set internal [dict get $::macro_areas $master $pin metal] }
+      set gate_layer [[ord::get_db_tech] findLayer [dict get $::macro_areas $master $pin gate_layer]]
+      lassign [macro_pin_ratio [dict get $reports $net] [$inst getName]/$pin [$gate_layer getRoutingLevel] \
+        [dict get $::macro_areas $master $pin gate] $internal] ratio layer
+      if {$ratio <= $::eco_macro_antenna_limit} continue
+      if {[dict exists $flagged $net]} {
+        incr left
+        continue
+      }
+      incr count
+      puts $handle "Net: $net"
+      puts $handle [format "  Pin: %s/%s (%s) ratio %.1f on %s with the macro's own metal" [$inst getName] $pin $master $ratio $layer]
+      puts [format "eco: round %d: %s/%s on %s: antenna ratio %.1f on %s with the macro's own metal" \
+        $::eco_round [$inst getName] $pin $net $ratio $layer]
+    }
+  }
+  close $handle
+  if {$left} { puts "eco: round $::eco_round: $left more macro inputs over the limit on nets that check_antennas flags" }
+  return $count
+}
+
+# Check the antennas into antenna_eco.rpt, which is written empty when no net breaks a rule, and the macro inputs
+# into antenna_macro.rpt. Returns the number of both.
 proc count_antennas {} {
   file delete $::reports/antenna_eco.rpt
-  set antennas [check_antennas -report_file $::reports/antenna_eco.rpt]
+  set ::antenna_nets [check_antennas -report_file $::reports/antenna_eco.rpt]
   if {![file exists $::reports/antenna_eco.rpt]} { close [open $::reports/antenna_eco.rpt w] }
-  return $antennas
+  set flagged [dict create]
+  set handle [open $::reports/antenna_eco.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} { dict set flagged $net 1 }
+  }
+  close $handle
+  if {[dict size $flagged] != $::antenna_nets} {
+    flow_fail "antenna_eco.rpt names [dict size $flagged] nets, check_antennas counted $::antenna_nets"
+  }
+  set ::macro_antennas [count_macro_antennas $flagged]
+  expr {$::antenna_nets + $::macro_antennas}
+}
+
+# Find the worst slew at a register clock pin, in the measure that split_clock_nets reads
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [[lindex [$pin vertices] 0] slew rise max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
 }
 
 proc report_state {when} {
   set antennas [count_antennas]
-  file copy -force $::reports/antenna_eco.rpt $::reports/antenna_round_${::eco_round}_[string map {" " _ , ""} $when].rpt
+  set label [string map {" " _ , ""} $when]
+  file copy -force $::reports/antenna_eco.rpt $::reports/antenna_round_${::eco_round}_$label.rpt
+  file copy -force $::reports/antenna_macro.rpt $::reports/antenna_macro_round_${::eco_round}_$label.rpt
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "eco: round %d, %s, setup %.3f ns (TNS %.3f ns), hold %.3f ns, %d antenna nets, %d slew and %d capacitance pins" \
-    $::eco_round $when [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $antennas $slews $caps]
+  puts [format "eco: round %d, %s, setup %.3f ns (TNS %.3f ns), hold %.3f ns, %d antenna nets, %d macro inputs over %.0f, %d slew and %d capacitance pins, clock slew %.1f ps" \
+    $::eco_round $when [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $::antenna_nets $::macro_antennas \
+    $::eco_macro_antenna_limit $slews $caps [expr {[worst_clock_slew] * 1e12}]]
   return $antennas
 }
 
@@ -197,7 +353,8 @@ proc shorten_idle_hold_cells {} {
 set antennas [report_state "routed"]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-if {$setup >= 0 && $hold >= 0 && !$antennas && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
+if {$setup >= 0 && $hold >= 0 && !$antennas && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]
+    && [worst_clock_slew] <= $clock_slew_target} {
   puts "eco: round $eco_round: nothing to repair"
   close [open $build/$eco_out.clean w]
   exit 0
@@ -230,30 +387,6 @@ proc without_diodes {args} {
   puts "eco: round $::eco_round: [llength $held] antenna diodes held off their nets during $args"
 }
 
-# Repair antennas, slew and capacitance, hold and setup together, in one routing pass. Electrical and setup
-# repair may not use the weakest buffer here: in run r09 and in the rounds of run r11 it put sg13g2_buf_1 on
-# routed nets of 150 to 345 fF on the worst paths (0.76 to 1.5 ns each), after timing their new wires short.
-set eco_weak_buffers {sg13g2_buf_1}
-# Pins that keep less than 5% of their slew or capacitance limit after repair_design get a stronger driver, or a
-# buffer beside a driver with no stronger cell (eco_electrical.tcl). The margin covers the change that routing makes to a net: in
-# a trial on run r13's final database it acted on 17 drivers, 11 of them on pins over their limit.
-set eco_electrical_margin 0.05
-set eco_electrical_buffer sg13g2_buf_4
-set eco_electrical_count 200
-repair_round "round $eco_round, timing and antennas" {
-  shorten_idle_hold_cells
-  repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
-  set_dont_use $::eco_weak_buffers
-  without_diodes repair_design
-  unset_dont_use $::eco_weak_buffers
-  strengthen_drivers "round $::eco_round"
-  repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 2 -verbose
-  set_dont_use $::eco_weak_buffers
-  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
-  unset_dont_use $::eco_weak_buffers
-}
-set antennas [report_state "after repair, changed nets estimated"]
-
 # Give each macro input that still breaks an antenna rule a buffer of its own beside the macro, so that the pin's
 # wire ends at the buffer's output diffusion. In run r09 DT0's B_DIN[0] kept 295 um of Metal2 between the pin and
 # the first via up (ratio 298 against 200) through three passes of diodes: the pin-edge keep-out holds diodes
@@ -270,30 +403,73 @@ proc buffer_macro_antennas {report} {
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    incr count
-    lassign [$iterm getAvgXY] found x y
-    lassign [outside_macros $x $y] x y
     set pin [get_pins -quiet "$owner/$pin_name"]
     if {$pin eq ""} { flow_fail "no timing pin for $owner/$pin_name" }
-    insert_buffer -buffer_cell $::antenna_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-      -location [list [microns $x] [microns $y]] -buffer_name antenna_buffer_${::eco_round}_$count
-    puts "eco: round $::eco_round: $owner/$pin_name on $net gets antenna_buffer_${::eco_round}_$count"
+    set sta_net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+    if {[llength $driver] == 1 && [string match antenna_buffer_* [get_full_name [get_cells -of_objects $driver]]]} {
+      puts "eco: round $::eco_round: $owner/$pin_name on $net has an antenna buffer already; left"
+      continue
+    }
+    incr count
+    incr ::antenna_buffers
+    set buffer antenna_buffer_${::eco_round}_$::antenna_buffers
+    lassign [$iterm getAvgXY] found x y
+    lassign [outside_macros $x $y] x y
+    insert_buffer -buffer_cell $::antenna_buffer -net [get_full_name $sta_net] -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer
+    puts "eco: round $::eco_round: $owner/$pin_name on $net gets $buffer"
   }
   close $handle
   return $count
 }
+set antenna_buffers 0
+
+# Repair antennas, slew and capacitance, hold and setup together, in one routing pass. Electrical and setup
+# repair may not use the weakest buffer here: in run r09 and in the rounds of run r11 it put sg13g2_buf_1 on
+# routed nets of 150 to 345 fF on the worst paths (0.76 to 1.5 ns each), after timing their new wires short.
+set eco_weak_buffers {sg13g2_buf_1}
+# Pins that keep less than 5% of their slew or capacitance limit after repair_design get a stronger driver, or a
+# buffer beside a driver with no stronger cell (eco_electrical.tcl). The margin covers the change that routing makes to a net: in
+# a trial on run r13's final database it acted on 17 drivers, 11 of them on pins over their limit.
+set eco_electrical_margin 0.05
+set eco_electrical_buffer sg13g2_buf_4
+set eco_electrical_count 200
+
+# Split the clock nets whose register pins read over clock_slew_target in the extraction, as the global routing
+# stage does on its estimates. In run r17 the two leaf nets of u_intake.u_parser.u_word2_gate, 810 um from sg13g2_buf_16
+# at y = 1,147 um to four flip-flops each at y = 656 to 731 um, read 138.5 and 143.0 ps after detailed routing
+# (the estimate had them under 130 ps), and the router's repair in round 2 added four Via4 cuts to one of them,
+# untouched by the round, which took it to 147.7 ps at sign-off against the limit of 150 ps.
+repair_round "round $eco_round, timing and antennas" {
+  shorten_idle_hold_cells
+  split_clock_nets eco_split_$::eco_round $::clock_slew_target $::clock_split_buffer $::clock_split_radius
+  buffer_macro_antennas $::reports/antenna_macro.rpt
+  repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
+  set_dont_use $::eco_weak_buffers
+  without_diodes repair_design
+  unset_dont_use $::eco_weak_buffers
+  strengthen_drivers "round $::eco_round"
+  repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 2 -verbose
+  set_dont_use $::eco_weak_buffers
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+  unset_dont_use $::eco_weak_buffers
+}
+set antennas [report_state "after repair, changed nets estimated"]
 
 # Repair the antennas that the new wires break, up to twice more, while a pass lowers their number. Each pass
 # costs a routing pass of about five minutes.
 for {set pass 2} {$antennas && $pass <= 3} {incr pass} {
   file copy -force $reports/antenna_eco.rpt $reports/antenna_eco_before_pass_$pass.rpt
+  file copy -force $reports/antenna_macro.rpt $reports/antenna_macro_before_pass_$pass.rpt
   repair_round "round $eco_round, antennas, pass $pass" {
     buffer_macro_antennas $::reports/antenna_eco_before_pass_$::pass.rpt
+    buffer_macro_antennas $::reports/antenna_macro_before_pass_$::pass.rpt
     repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
   }
   set before $antennas
   set antennas [count_antennas]
-  puts "eco: round $eco_round, antennas, pass $pass: $antennas antenna nets"
+  puts "eco: round $eco_round, antennas, pass $pass: $antenna_nets antenna nets, $macro_antennas macro inputs over $eco_macro_antenna_limit"
   if {$antennas >= $before} break
 }
 
@@ -304,5 +480,5 @@ if {[file exists $reports/eco_drc.rpt]} {
   set markers [llength [lsearch -all [split [read $handle] "\n"] "violation type:*"]]
   close $handle
 }
-puts "eco: round $eco_round: $markers router violations, $antennas antenna nets"
+puts "eco: round $eco_round: $markers router violations, $antenna_nets antenna nets, $macro_antennas macro inputs over $eco_macro_antenna_limit"
 save_stage $eco_out
