@@ -1,0 +1,33 @@
+# Stuck-at ATPG on the final netlist
+
+.PHONY: atpg atpg-ci atpg-tools
+
+ATPG_OUT ?= build/atpg
+ATPG_NETLIST ?= $(BUILD)/6_final.v
+ATPG_CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+ATPG_TOOLS ?= $(ATPG_OUT)/tools
+ATPG_JOBS ?= 4
+ATPG_CI := $(ATPG_OUT)/ci
+CARGO ?= cargo
+QUAIGH_VERSION := 0.0.5
+QUAIGH := $(ATPG_TOOLS)/bin/quaigh
+CELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Install the pinned quaigh unless the build folder has it
+atpg-tools:
+	@CARGO=$(CARGO) ATPG_JOBS=$(ATPG_JOBS) scripts/atpg/install_quaigh.sh $(ATPG_TOOLS) $(QUAIGH_VERSION)
+
+# Patterns, fault list and coverage report of the final netlist as it stands
+atpg: atpg-tools
+	QUAIGH=$(QUAIGH) ATPG_JOBS=$(ATPG_JOBS) scripts/atpg/run_atpg.sh $(ATPG_NETLIST) $(ATPG_CHAIN_REPORT) $(ATPG_OUT)
+
+# Small scan case from rtl/header_parser.sv, then each check on its bad input
+atpg-ci: atpg-tools
+	@mkdir -p $(ATPG_CI)
+	@echo "atpg-ci: synthesis of header_parser into $(ATPG_CI)"
+	SMALL_CASE_OUT=$(ATPG_CI) SMALL_CASE_LIB=$(CELL_TYP_LIB) yosys -q -l $(ATPG_CI)/synth.log -c scripts/atpg/small_case.tcl
+	python3 scripts/atpg/small_case.py $(ATPG_CI)/synth.v --clock clk --output $(ATPG_CI)/netlist.v \
+	  --report $(ATPG_CI)/scan_chains.txt
+	QUAIGH=$(QUAIGH) ATPG_JOBS=$(ATPG_JOBS) ATPG_CHAIN_COUNT=2 ATPG_CLOCKS=clk ATPG_CONSTANTS=rst_n=1 ATPG_MACRO_LIBERTY= \
+	  scripts/atpg/run_atpg.sh $(ATPG_CI)/netlist.v $(ATPG_CI)/scan_chains.txt $(ATPG_CI)
+	scripts/atpg/cases.sh $(ATPG_CI) $(ATPG_CI)/netlist.v $(ATPG_CI)/scan_chains.txt
