@@ -1,0 +1,43 @@
+# Scan pattern simulation and fault injection
+
+PATSIM_OUT ?= build/patsim
+PATSIM_ATPG ?= build/atpg
+PATSIM_NETLIST ?= $(BUILD)/6_final.v
+PATSIM_CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+PATSIM_PATTERNS ?= $(PATSIM_ATPG)/patterns.txt
+PATSIM_FAULTS ?= $(PATSIM_ATPG)/faults.txt
+PATSIM_CI_NETLIST ?= $(PATSIM_ATPG)/ci/netlist.v
+PATSIM_CI_CHAIN_REPORT ?= $(PATSIM_ATPG)/ci/scan_chains.txt
+PATSIM_CI_PATTERNS ?= $(PATSIM_ATPG)/ci/patterns.txt
+PATSIM_CI_FAULTS ?= $(PATSIM_ATPG)/ci/faults.txt
+PATSIM_LIBERTY ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PATSIM_MACROS ?= $(KIT)/sg13g2_sram/lib
+PATSIM_JOBS ?= 6
+PATSIM_SEED ?= 1
+
+# Icarus runs this many patterns of the full set (the chain test and a random sample), at about 30 cycles a second
+PATSIM_ICARUS_PATTERNS ?= 600
+
+PATSIM_KIT = --liberty $(PATSIM_LIBERTY) --macros $(PATSIM_MACROS) --jobs $(PATSIM_JOBS)
+PATSIM_FULL = --netlist $(PATSIM_NETLIST) --chain-report $(PATSIM_CHAIN_REPORT) $(PATSIM_KIT)
+PATSIM_SMALL = --netlist $(PATSIM_CI_NETLIST) --chain-report $(PATSIM_CI_CHAIN_REPORT) $(PATSIM_KIT)
+
+.PHONY: pattern-sim fault-injection patsim-ci
+
+# Every pattern in Verilator, a sample in Icarus; about 40 minutes for 4,763 patterns on 6 cores
+pattern-sim:
+	python3 scripts/patsim/pattern_sim.py --patterns $(PATSIM_PATTERNS) $(PATSIM_FULL) \
+	  --icarus-patterns $(PATSIM_ICARUS_PATTERNS) --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/full
+
+# At least 100 detected and 100 undetectable faults; about an hour on 6 cores
+fault-injection:
+	python3 scripts/patsim/fault_injection.py --patterns $(PATSIM_PATTERNS) --faults $(PATSIM_FAULTS) $(PATSIM_FULL) \
+	  --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/faults
+
+# The small case in full, then each bad input in tests/cases
+patsim-ci:
+	python3 scripts/patsim/pattern_sim.py --patterns $(PATSIM_CI_PATTERNS) $(PATSIM_SMALL) \
+	  --icarus-patterns all --out $(PATSIM_OUT)/ci/patterns
+	python3 scripts/patsim/fault_injection.py --patterns $(PATSIM_CI_PATTERNS) --faults $(PATSIM_CI_FAULTS) $(PATSIM_SMALL) \
+	  --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/ci/faults
+	python3 scripts/patsim/bad_inputs.py --patterns $(PATSIM_CI_PATTERNS) $(PATSIM_SMALL) --out $(PATSIM_OUT)/ci/cases

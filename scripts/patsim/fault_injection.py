@@ -1,0 +1,544 @@
+#!/usr/bin/env python3
+# Stuck-at fault injection against the ATPG's fault grading
+
+import argparse
+import concurrent.futures
+import glob
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty
+import patterns
+import simulate
+from simulate import Failed, log
+
+TAG = "fault-injection"
+DETECTED = ["DS", "DC"]
+UNDETECTABLE = ["UT", "UU", "UB", "UR", "AM", "AT"]
+CLASSES = DETECTED + UNDETECTABLE + ["ND"]
+MINIMUM_PER_CLASS = 5
+
+
+class Fault:
+    def __init__(self, fields, line):
+        self.id = int(fields[0])
+        self.instance = fields[1]
+        self.pin = fields[2]
+        self.value = int(fields[3])
+        self.kind = fields[4]
+        self.detections = int(fields[5])
+        self.first = None if fields[6] == "-" else int(fields[6])
+        self.line = line
+        self.target = None
+        self.note = ""
+        self.verilator = None
+        self.icarus = None
+        self.stimulus = None
+
+    def name(self):
+        return f"{self.id} {self.instance}/{self.pin} stuck-at-{self.value} {self.kind}"
+
+
+def read_faults(path):
+    faults = []
+    seen = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split()
+            if (len(fields) != 7 or not fields[0].isdigit() or fields[3] not in ("0", "1") or fields[4] not in CLASSES
+                    or not fields[5].isdigit() or not (fields[6] == "-" or fields[6].isdigit())):
+                raise Failed(f"{path}:{number}: unparsed fault line '{line.strip()[:100]}'")
+            fault = Fault(fields, number)
+            if fault.id in seen:
+                raise Failed(f"{path}:{number}: fault id {fault.id} given twice")
+            seen.add(fault.id)
+            if fault.kind == "DS" and fault.first is None:
+                raise Failed(f"{path}:{number}: DS fault {fault.id} names no first detecting pattern")
+            faults.append(fault)
+    if not faults:
+        raise Failed(f"{path}: no faults")
+    return faults
+
+
+# Draw a sample of a group of classes: proportional, with a few of every class that has any
+def sample(faults, classes, size, generator):
+    members = {kind: [f for f in faults if f.kind == kind] for kind in classes}
+    total = sum(len(group) for group in members.values())
+    chosen = []
+    for kind in classes:
+        group = members[kind]
+        quota = min(len(group), max(MINIMUM_PER_CLASS, round(size * len(group) / max(total, 1))))
+        chosen += generator.sample(group, quota)
+    rest = [f for kind in classes for f in members[kind] if f not in chosen]
+    if len(chosen) < size and rest:
+        chosen += generator.sample(rest, min(len(rest), size - len(chosen)))
+    return sorted(chosen, key=lambda f: f.id)
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+# Read the cell type and pin connections of the wanted instances
+def read_instances(netlist, wanted):
+    found = {}
+    start = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)$")
+    current = None
+    with open(netlist) as handle:
+        for line in handle:
+            if current is None:
+                match = start.match(line)
+                if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                    continue
+                name = match.group(2)
+                name = name[1:] if name.startswith("\\") else name
+                if name not in wanted:
+                    if not line.rstrip().endswith(";"):
+                        current = ("skip", None, [])
+                    continue
+                current = (name, match.group(1), [match.group(3)])
+            else:
+                current[2].append(line)
+            if line.rstrip().endswith(";"):
+                if current[0] != "skip":
+                    found[current[0]] = (current[1], connections(" ".join(current[2])))
+                current = None
+    return found
+
+
+def connections(text):
+    pins = {}
+    for match in re.finditer(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(((?:\\\S+\s|[^()])*)\)", text):
+        pins[match.group(1)] = match.group(2).strip()
+    return pins
+
+
+def split_concatenation(expression):
+    inner = expression.strip()[1:-1]
+    return [part.strip() for part in re.findall(r"\\\S+\s|[^,\s]+", inner)]
+
+
+def pin_directions(liberty_path, macros):
+    directions = {}
+    for name, cell in liberty.cells(liberty.read(liberty_path)).items():
+        directions[name] = {pin.name(): (pin.get("direction"), None) for pin in cell.children("pin")}
+    for path in glob.glob(os.path.join(macros, "*_typ_*.lib")):
+        root = liberty.read(path)
+        widths = liberty.bus_types(root)
+        for name, cell in liberty.cells(root).items():
+            table = {pin.name(): (pin.get("direction"), None) for pin in cell.children("pin")}
+            for bus in cell.children("bus"):
+                table[bus.name()] = (bus.get("direction"), widths.get(bus.get("bus_type")))
+            directions[name] = table
+    return directions
+
+
+# Decide what each fault forces: the pin's own wire for an input, the driven net for an output
+def resolve(faults, netlist, directions):
+    instances = read_instances(netlist, {f.instance for f in faults})
+    for fault in faults:
+        if fault.instance not in instances:
+            fault.note = "instance not in the netlist"
+            continue
+        cell, pins = instances[fault.instance]
+        match = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_]*)(?:\[(\d+)\])?", fault.pin)
+        table = directions.get(cell, {})
+        if not match or match.group(1) not in table:
+            fault.note = f"{cell} has no pin {fault.pin}"
+            continue
+        base, bit = match.group(1), match.group(2)
+        direction, width = table[base]
+        if direction == "input":
+            fault.target = f"dut.{verilog_name(fault.instance)}.pin_{fault.pin}"
+            continue
+        if direction != "output":
+            fault.note = f"{cell} pin {fault.pin} has direction {direction}"
+            continue
+        expression = pins.get(base, "")
+        if bit is not None and expression.startswith("{"):
+            parts = split_concatenation(expression)
+            high = max(width) if width else len(parts) - 1
+            expression = parts[high - int(bit)] if 0 <= high - int(bit) < len(parts) else ""
+        if not expression:
+            fault.note = f"output {fault.pin} of {cell} drives no net"
+            continue
+        fault.target = f"dut.{expression} " if expression.startswith("\\") else f"dut.{expression}"
+
+
+def reference(expression):
+    return f"{expression} " if expression.startswith("\\") else expression
+
+
+# Write a netlist copy in which each fault is a multiplexer on its pin, switched in by +fault
+# Verilator gets this copy instead of force statements: with the forces compiled in, its fault-free run of the
+# small case captured a wrong value into set_index[0] in pattern 9, where Icarus and a build without forces did not.
+def write_fault_netlist(path, netlist, top, faults, directions):
+    placed = [f for f in faults if f.target]
+    instances = read_instances(netlist, {f.instance for f in placed})
+    rewritten = {}
+    declarations = ["  integer fault_select;"]
+    for fault in placed:
+        cell, pins = instances[fault.instance]
+        current = rewritten.setdefault(fault.instance, dict(pins))
+        match = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_]*)(?:\[(\d+)\])?", fault.pin)
+        base, bit = match.group(1), match.group(2)
+        direction, width = directions[cell][base]
+        expression = current.get(base, "")
+        parts = None
+        if bit is not None and expression.startswith("{"):
+            parts = split_concatenation(expression)
+            position = (max(width) if width else len(parts) - 1) - int(bit)
+            expression = parts[position]
+        wire = f"fault_{'pin' if direction == 'input' else 'out'}_{fault.id}"
+        declarations.append(f"  wire {wire};")
+        if direction == "input":
+            original = reference(expression) if expression else "1'bz"
+            declarations.append(f"  assign {wire} = (fault_select == {fault.id}) ? 1'b{fault.value} : {original};")
+        else:
+            declarations.append(f"  assign {reference(expression)} = (fault_select == {fault.id}) ? 1'b{fault.value} : {wire};")
+        if parts is not None:
+            parts[position] = wire
+            current[base] = "{" + ", ".join(reference(part) for part in parts) + "}"
+        else:
+            current[base] = wire
+    original_pins = {name: instances[name][1] for name in rewritten}
+    known = ", ".join(["-1"] + [str(f.id) for f in placed])
+    declarations += ["  initial begin",
+                     "    if (!$value$plusargs(\"fault=%d\", fault_select))",
+                     "      fault_select = -1;",
+                     "    case (fault_select)",
+                     f"      {known}: ;",
+                     "      default: $display(\"scan-patterns: FAIL fault %0d is not in this netlist copy\", fault_select);",
+                     "    endcase",
+                     "  end"]
+
+    # Copy the netlist, putting the declarations before the first instance and rewiring the faulty instances
+    start = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    inside = declared = False
+    block = None
+    with open(netlist) as source, open(path, "w") as handle:
+        for line in source:
+            if not inside:
+                inside = re.match(rf"^\s*module\s+{re.escape(top)}\b", line) is not None
+                handle.write(line)
+                continue
+            if block is None:
+                match = start.match(line)
+                if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                    if not declared:
+                        handle.write("\n".join(declarations) + "\n")
+                        declared = True
+                    name = match.group(2)
+                    name = name[1:] if name.startswith("\\") else name
+                    if name in rewritten:
+                        block = (name, [])
+            if block is None:
+                handle.write(line)
+                continue
+            block[1].append(line)
+            if line.rstrip().endswith(";"):
+                text = "".join(block[1])
+                for pin, expression in rewritten[block[0]].items():
+                    if expression == original_pins[block[0]].get(pin):
+                        continue
+                    pattern = re.compile(r"(\." + pin + r"\s*\()((?:\\\S+\s|[^()])*)(\))")
+                    text = pattern.sub(lambda m: m.group(1) + reference(expression) + m.group(3), text, count=1)
+                handle.write(text)
+                block = None
+    if not declared:
+        raise Failed(f"{netlist}: no instance in module {top}")
+
+
+def write_fault_cases(path, faults):
+    lines = ["// Fault cases, written by scripts/patsim/fault_injection.py", "case (fault)"]
+    for fault in faults:
+        if fault.target:
+            lines.append(f"  {fault.id}: force {fault.target} = 1'b{fault.value};")
+    lines.append("  default: stop(\"no such fault in this bench\");")
+    lines.append("endcase")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# Check that forcing one pin's wire leaves the net's other loads alone, in both simulators
+def isolation_check(arguments, folder):
+    os.makedirs(folder, exist_ok=True)
+    netlist = os.path.join(folder, "isolation.v")
+    with open(netlist, "w") as handle:
+        handle.write("""module isolation (a, y, z);
+ input a;
+ output y;
+ output z;
+ wire n;
+ sg13g2_buf_1 first (.A(a), .X(n));
+ sg13g2_buf_1 second (.A(n), .X(y));
+ sg13g2_inv_1 third (.A(n), .Y(z));
+endmodule
+""")
+    bench = os.path.join(folder, "isolation_tb.v")
+    with open(bench, "w") as handle:
+        handle.write("""`timescale 1ps / 1ps
+module isolation_tb;
+  reg a = 1'b0;
+  wire y, z;
+  integer errors = 0;
+  isolation dut (.a(a), .y(y), .z(z));
+  initial begin
+    #1 if (y !== 1'b0 || z !== 1'b1) errors = errors + 1;
+    force dut.second.pin_A = 1'b1;
+    #1 if (y !== 1'b1 || z !== 1'b1) errors = errors + 1;
+    release dut.second.pin_A;
+    force dut.n = 1'b1;
+    #1 if (y !== 1'b1 || z !== 1'b0) errors = errors + 1;
+    release dut.n;
+    #1 if (y !== 1'b0 || z !== 1'b1) errors = errors + 1;
+    $display("isolation: %0s, %0d wrong values", errors == 0 ? "PASS" : "FAIL", errors);
+    $finish;
+  end
+endmodule
+""")
+    cells = os.path.join(folder, "isolation_cells.v")
+    command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_models.py"),
+               "--liberty", arguments.liberty, "--macros", arguments.macros, "--netlist", netlist, "--out", cells]
+    if subprocess.run(command, stdout=subprocess.DEVNULL).returncode != 0:
+        raise Failed("could not write the cell models of the isolation check")
+    outputs = []
+    compiled = subprocess.run(["iverilog", "-g2005", "-s", "isolation_tb", "-o", os.path.join(folder, "isolation.vvp"),
+                               bench, cells, netlist], capture_output=True, text=True)
+    if compiled.returncode == 0:
+        outputs.append(("icarus", subprocess.run(["vvp", "-n", os.path.join(folder, "isolation.vvp")],
+                                                 capture_output=True, text=True).stdout))
+    compiled = subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                               "--top-module", "isolation_tb", "--Mdir", os.path.join(folder, "isolation_verilator"),
+                               "-o", "sim", bench, cells, netlist], capture_output=True, text=True)
+    if compiled.returncode == 0:
+        outputs.append(("verilator", subprocess.run([os.path.join(folder, "isolation_verilator", "sim")],
+                                                    capture_output=True, text=True).stdout))
+    verdicts = {name: ("isolation: PASS" in text) for name, text in outputs}
+    if len(verdicts) != 2 or not all(verdicts.values()):
+        raise Failed(f"forcing one pin also changed another load, or the check could not run: {verdicts}")
+    log(TAG, "a forced input pin leaves the net's other loads alone, and a forced net reaches all loads (Icarus and Verilator)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Inject sampled faults of the ATPG's fault list and check its classes")
+    parser.add_argument("--patterns", required=True)
+    parser.add_argument("--faults", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chain-report", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--macros", required=True, help="folder of the memory Liberty files")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--detected", type=int, default=100, help="sample size of DS and DC faults")
+    parser.add_argument("--undetectable", type=int, default=100, help="sample size of UT, UU, UB, UR, AM and AT faults")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--icarus", choices=("yes", "no"), default="yes", help="repeat the detected faults in Icarus")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation")
+    parser.add_argument("--skip-hash", action="store_true")
+    arguments = parser.parse_args()
+    began = time.time()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    try:
+        # Read the inputs and draw the sample
+        design = simulate.Design(arguments.patterns, arguments.netlist, arguments.chain_report, None, arguments.skip_hash)
+        faults = read_faults(arguments.faults)
+        counts = {kind: sum(1 for f in faults if f.kind == kind) for kind in CLASSES}
+        log(TAG, f"{len(faults)} faults in {arguments.faults}: " + ", ".join(f"{k} {v}" for k, v in counts.items() if v))
+        generator = random.Random(arguments.seed)
+        chosen = sample(faults, DETECTED, arguments.detected, generator)
+        chosen += sample(faults, UNDETECTABLE, arguments.undetectable, generator)
+        log(TAG, f"sample with seed {arguments.seed}: {len(chosen)} faults")
+
+        # Find each fault's site
+        directions = pin_directions(arguments.liberty, arguments.macros)
+        resolve(chosen, design.netlist, directions)
+        unplaced = [f for f in chosen if not f.target]
+        for fault in unplaced:
+            log(TAG, f"cannot inject {fault.name()}: {fault.note}")
+        isolation_check(arguments, os.path.join(arguments.out, "isolation"))
+
+        # Write the stimuli: the chain test with each first detecting pattern, and every pattern
+        wanted = {0} | {f.first for f in chosen if f.first is not None}
+        loaded = design.load(wanted)
+        everything = design.load()
+        stimuli = {}
+        for fault in chosen:
+            if fault.kind in DETECTED:
+                numbers = sorted({0, fault.first or 0})
+                key = "chain_test" if numbers == [0] else f"chain_test_{numbers[-1]}"
+            else:
+                numbers, key = None, "all"
+            if key not in stimuli:
+                path = os.path.join(arguments.out, f"{key}.stim")
+                selection = [everything[n] for n in sorted(everything)] if numbers is None else [loaded[n] for n in numbers if n in loaded]
+                if numbers is not None and len(selection) != len(numbers):
+                    raise Failed(f"fault {fault.id} names pattern {fault.first}, which the pattern file does not hold")
+                simulate.write_stimulus(path, design, selection)
+                stimuli[key] = path
+            fault.stimulus = key
+        log(TAG, f"{len(stimuli)} stimuli written")
+
+        # Build the benches with the fault cases
+        cells = os.path.join(arguments.out, "cells.v")
+        command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_models.py"),
+                   "--liberty", arguments.liberty, "--macros", arguments.macros, "--netlist", design.netlist, "--out", cells]
+        if subprocess.run(command).returncode != 0:
+            raise Failed("could not write the cell models")
+        folder = os.path.join(arguments.out, "verilator")
+        os.makedirs(folder, exist_ok=True)
+        copy = os.path.join(folder, "netlist_faults.v")
+        write_fault_netlist(copy, design.netlist, design.top, chosen, directions)
+        benches = {"verilator": simulate.build("verilator", folder, design, cells, TAG, defines=["FAULT_SELECT"],
+                                               jobs=arguments.jobs, report_every=1000000, netlist=copy)}
+        folder = os.path.join(arguments.out, "icarus")
+        os.makedirs(folder, exist_ok=True)
+        write_fault_cases(os.path.join(folder, "scan_patterns_faults.vh"), chosen)
+        benches["icarus"] = simulate.build("icarus", folder, design, cells, TAG, defines=["FAULTS"], report_every=1000000)
+
+        # Run the good machine on every stimulus
+        for key, path in stimuli.items():
+            result = simulate.simulate(benches["verilator"], path, os.path.join(arguments.out, f"good_{key}.log"),
+                                       arguments.timeout)
+            if result.verdict != "pass":
+                raise Failed(f"the fault-free netlist fails stimulus {key}: {result.message or result.failures[:1]}, see {result.log}")
+        log(TAG, f"the fault-free netlist passes all {len(stimuli)} stimuli in Verilator")
+        if arguments.icarus == "yes":
+            key = next((k for k in sorted(stimuli) if k.startswith("chain_test_")), "chain_test")
+            if key in stimuli:
+                result = simulate.simulate(benches["icarus"], stimuli[key], os.path.join(arguments.out, f"good_icarus_{key}.log"),
+                                           arguments.timeout)
+                if result.verdict != "pass":
+                    raise Failed(f"the fault-free netlist fails stimulus {key} in Icarus, see {result.log}")
+                log(TAG, f"the fault-free netlist passes stimulus {key} in Icarus with the fault cases compiled in")
+
+        # Inject each fault in Verilator, and the detected ones in Icarus as well
+        def inject(fault, simulator, stimulus):
+            log_path = os.path.join(arguments.out, "runs", f"{simulator}_{fault.id}.log")
+            return simulate.simulate(benches[simulator], stimuli[stimulus], log_path, arguments.timeout, None,
+                                     [f"+fault={fault.id}", "+stop_on_fail"])
+
+        os.makedirs(os.path.join(arguments.out, "runs"), exist_ok=True)
+        placed = [f for f in chosen if f.target]
+        tasks = [(f, "verilator", f.stimulus) for f in placed]
+        if arguments.icarus == "yes":
+            tasks += [(f, "icarus", f.stimulus) for f in placed if f.kind in DETECTED]
+        log(TAG, f"{len(tasks)} runs on {arguments.jobs} jobs")
+        done = 0
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {pool.submit(inject, *task): task for task in tasks}
+            for future in concurrent.futures.as_completed(futures):
+                fault, simulator, _ = futures[future]
+                result = future.result()
+                setattr(fault, simulator, result)
+                done += 1
+                state = {"fail": "detected", "pass": "not detected"}.get(result.verdict, f"error: {result.message}")
+                log(TAG, f"{done}/{len(tasks)} {simulator} {fault.name()}: {state} ({result.seconds:.0f} s)")
+
+        # Repeat in Icarus each fault called undetectable that Verilator detects
+        recheck = [f for f in placed if f.kind not in DETECTED and f.verilator and f.verilator.verdict == "fail"]
+        for fault in recheck:
+            pattern = fault.verilator.first_mismatch
+            key = "chain_test" if pattern <= 0 else f"chain_test_{pattern}"
+            if key not in stimuli:
+                selection = [everything[n] for n in sorted({0, pattern})]
+                stimuli[key] = os.path.join(arguments.out, f"{key}.stim")
+                simulate.write_stimulus(stimuli[key], design, selection)
+            fault.icarus = inject(fault, "icarus", key)
+            log(TAG, f"icarus {fault.name()} on the chain test and pattern {pattern}: {fault.icarus.verdict}")
+    except (Failed, patterns.PatternError) as problem:
+        log(TAG, f"FAIL {problem}")
+        sys.exit(1)
+
+    # Judge every fault
+    disagreements = []
+    notes = []
+    errors = []
+    rows = {}
+    for fault in chosen:
+        row = rows.setdefault(fault.kind, {"population": counts.get(fault.kind, 0), "sampled": 0, "injected": 0,
+                                           "detected": 0, "definite": 0, "disagree": 0})
+        row["sampled"] += 1
+        if not fault.target:
+            errors.append(f"{fault.name()}: not injected, {fault.note}")
+            continue
+        runs = [r for r in (fault.verilator, fault.icarus) if r is not None]
+        broken = [r for r in runs if r.verdict == "error"]
+        if broken:
+            errors.append(f"{fault.name()}: run failed: {broken[0].message}, see {broken[0].log}")
+            continue
+        row["injected"] += 1
+        detected = fault.verilator.verdict == "fail"
+        definite = fault.icarus is not None and fault.icarus.mismatches > 0
+        row["detected"] += detected
+        row["definite"] += definite
+        where = ""
+        first = (fault.verilator.failures or [None])[0]
+        if first:
+            where = design.describe(first)
+        if fault.kind in DETECTED:
+            if not detected:
+                seen = ""
+                if fault.icarus is not None and fault.icarus.unknowns:
+                    seen = f"; in four states {fault.icarus.unknowns} compared bits turn unknown, so it may be detected"
+                disagreements.append(f"{fault.name()}: listed as detected first by pattern {fault.first}, "
+                                     f"no compare fails on the chain test and that pattern in two states{seen}")
+            else:
+                # An unknown on a compared bit fails the compare too, but the tester's value depends on the silicon
+                if fault.icarus is not None and not definite:
+                    notes.append(f"{fault.name()}: detected in two states ({where}); in four states only as "
+                                 f"{fault.icarus.unknowns} unknown compared bits")
+                continue
+        else:
+            if not detected:
+                continue
+            icarus_text = ""
+            if fault.icarus is not None:
+                icarus_text = (f"; Icarus: {fault.icarus.mismatches} mismatches, {fault.icarus.unknowns} unknown"
+                               f"{' (first: ' + design.describe(fault.icarus.failures[0]) + ')' if fault.icarus.failures else ''}")
+            disagreements.append(f"{fault.name()}: listed as {fault.kind}, but {where}{icarus_text}")
+        row["disagree"] += 1
+
+    # Report
+    report = [f"Fault injection of {arguments.faults}", f"patterns {arguments.patterns}, netlist {arguments.netlist}",
+              f"Sample seed {arguments.seed}. Zero-delay cell models; each fault is a stuck-at forced on the pin's own wire "
+              f"(input) or on the driven net (output).",
+              "A detected fault runs the chain test and its first detecting pattern; an undetectable one runs every pattern. "
+              "Verilator runs every fault; Icarus repeats the detected ones in four states.", "",
+              f"{'class':6} {'in list':>8} {'sampled':>8} {'injected':>9} {'detected':>9} {'four-state mismatch':>20} {'disagree':>9}"]
+    for kind in CLASSES:
+        if kind in rows:
+            row = rows[kind]
+            report.append(f"{kind:6} {row['population']:8d} {row['sampled']:8d} {row['injected']:9d} {row['detected']:9d} "
+                          f"{row['definite'] if arguments.icarus == 'yes' else '-':>20} {row['disagree']:9d}")
+    report.append("")
+    report.append(f"Disagreements: {len(disagreements)}")
+    report += [f"  {line}" for line in disagreements]
+    if notes:
+        report.append(f"Detected faults whose four-state compare fails only on unknowns: {len(notes)}")
+        report += [f"  {line}" for line in notes]
+    if errors:
+        report.append(f"Faults not judged: {len(errors)}")
+        report += [f"  {line}" for line in errors]
+    report.append(f"Run time {time.time() - began:.0f} s")
+    path = os.path.join(arguments.out, "fault_injection.txt")
+    with open(path, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    for line in report[5:]:
+        log(TAG, line)
+    if disagreements or errors:
+        log(TAG, f"FAIL {len(disagreements)} disagreements, {len(errors)} faults not judged; report {path}")
+        sys.exit(1)
+    log(TAG, f"PASS {sum(r['injected'] for r in rows.values())} faults injected, no disagreement; report {path}")
+
+
+if __name__ == "__main__":
+    main()
