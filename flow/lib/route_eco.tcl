@@ -120,6 +120,9 @@ proc count_macro_antennas {flagged} {
   set count 0
   set left 0
   set handle [open $::reports/antenna_macro.rpt w]
+
+  # Stop check_antennas writing each net's figures over antenna_eco.rpt, the last report file it was given
+  ant::set_report_file_name ""
   foreach inst [all_macros] {
     set master [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
@@ -457,9 +460,10 @@ repair_round "round $eco_round, timing and antennas" {
 }
 set antennas [report_state "after repair, changed nets estimated"]
 
-# Repair the antennas that the new wires break, up to twice more, while a pass lowers their number. Each pass
-# costs a routing pass of about five minutes.
-for {set pass 2} {$antennas && $pass <= 3} {incr pass} {
+# Repair the antennas that the new wires break, up to three times more, until a pass raises their number. Each
+# pass costs a routing pass of about five minutes. In a trial of this flow on run r17's stages, round 3's hold
+# repair rerouted a scan enable net on Metal4 (ratio 241.9), and the one diode of the next pass left it over 200.
+for {set pass 2} {$antennas && $pass <= 4} {incr pass} {
   file copy -force $reports/antenna_eco.rpt $reports/antenna_eco_before_pass_$pass.rpt
   file copy -force $reports/antenna_macro.rpt $reports/antenna_macro_before_pass_$pass.rpt
   repair_round "round $eco_round, antennas, pass $pass" {
@@ -470,7 +474,7 @@ for {set pass 2} {$antennas && $pass <= 3} {incr pass} {
   set before $antennas
   set antennas [count_antennas]
   puts "eco: round $eco_round, antennas, pass $pass: $antenna_nets antenna nets, $macro_antennas macro inputs over $eco_macro_antenna_limit"
-  if {$antennas >= $before} break
+  if {$antennas > $before} break
 }
 
 # Count what the router left
