@@ -1,6 +1,6 @@
 # Scan definition and memory BIST sequence for the tester
 
-.PHONY: scan-def bist-svf
+.PHONY: scan-def bist-svf scan-pattern-file scan-patterns
 
 VIEWS ?= build/views
 FINAL_ODB ?= $(BUILD)/6_final.odb
@@ -21,3 +21,15 @@ bist-svf: $(VIEWS)/$(BLOCK)_bist.svf
 
 $(VIEWS)/$(BLOCK)_bist.svf: scripts/bist_svf.py rtl/jtag_tap.sv rtl/galley_pkg.sv
 	@python3 scripts/bist_svf.py write $@
+
+# Copy the stuck-at patterns that make atpg writes from the final netlist
+scan-pattern-file: atpg
+	@mkdir -p $(VIEWS)
+	@cp $(ATPG_OUT)/patterns.txt $(VIEWS)/$(BLOCK)_patterns.txt
+	@cp $(ATPG_OUT)/atpg_report.txt $(VIEWS)/$(BLOCK)_atpg_report.txt
+	@echo "scan-pattern-file: wrote $(VIEWS)/$(BLOCK)_patterns.txt and $(VIEWS)/$(BLOCK)_atpg_report.txt"
+
+# Build the patterns and the coverage report, then simulate every pattern and inject faults at pins
+scan-patterns: atpg
+	@$(MAKE) --no-print-directory pattern-sim
+	@$(MAKE) --no-print-directory fault-injection

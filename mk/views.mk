@@ -20,7 +20,7 @@ VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_pwr.v
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
 
 # Tester views from mk/test_views.mk, when it is there
-VIEW_TEST_TARGETS := $(if $(wildcard mk/test_views.mk),scan-def bist-svf)
+VIEW_TEST_TARGETS := $(if $(wildcard mk/test_views.mk),scan-def bist-svf scan-pattern-file)
 
 # Run a step and report its time, or stop and name its log
 VIEW_STEP = start=$$(date +%s); $(2) || { echo "views: FAIL: $(1), see $(3)"; exit 1; }; \
