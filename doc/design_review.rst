@@ -185,3 +185,55 @@ Later cases
      - serious
      - `trst_n` resets the TAP directly.
      - `tap_reset`: TMS 0, 1, 0, 0 after the release reaches Shift-DR (passes)
+
+Release findings
+----------------
+
+These were found on release 1.1, after sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G
+     - `scan_en` was held by case analysis in every timing mode and set false in the flow, so the tree that
+       drives the 7,429 scan multiplexers and 163 clock gates' test enables was timed nowhere, and the tester
+       had to wait a dead period after each change.
+     - serious
+     - Capture holds only `test_mode` and leaves `scan_en` free, with the scan inputs' window of 10% to 40% of
+       the 50 ns period. The flow still leaves `scan_en` out of its repair at 120 MHz.
+     - sign-off timing on run r17's database with the new capture constraints: setup +23.1 ns and hold
+       +5.1 ns from `scan_en` (passes); `make scan-enable`: every SCE pin timed, fails on a capture file that
+       holds `scan_en` (tests/cases/scan_enable_held.sdc)
+   * - H
+     - The README named releases by tags, which a clone of main does not carry.
+     - minor
+     - The README's release table names each release by its commit, with its sign-off run and clean-checkout
+       run. Tags stand beside them.
+     - README, Release
+   * - I
+     - The clock slew at registers at the slow corner rose from 143 ps (r13) to 147.7 ps (r17), against the
+       150 ps limit. The two leaf nets of `u_intake.u_parser.u_word2_gate` run 810 um from their
+       sg13g2_buf_16 to four flip-flops each and read 138.5 and 143.0 ps after detailed routing. The second
+       ECO round's incremental routing added four Via4 cuts to one of them, although none of its pins changed.
+     - minor
+     - Each ECO round splits the clock nets whose register pins read over the tree's slew target (130 ps) in
+       the extraction, as global routing does on its estimates.
+     - run r19 (clean checkout) and its trial on r17's stages: 114.1 ps estimated after round 1, 115.3 ps
+       routed in round 3
+   * - J
+     - A stricter copy of the kit's antenna deck, which counts a diode only where it joins at the checked
+       layer, marked FB1's `A_ADDR[4]` (239.6 on Metal4, net26037) and PT1's `A_ADDR[7]` (229.2 on Metal2,
+       net25313) over 200. Neither net had a diode, and the driver's diffusion joined each pin only above the
+       checked layer. check_antennas passed them (165 and 166) because it leaves out the macro pins' own metal
+       (ANTENNAPARTIALMETALAREA).
+     - serious
+     - Each ECO round adds the macro pin's own metal to its ratio and gives a macro input over 180 a buffer
+       beside the pin. `make strict-antenna` builds the stricter deck in the build folder and runs it on the
+       final GDS.
+     - run r19's trial on r17's stages: no macro input over 180 after round 1

@@ -594,12 +594,236 @@ so that row only shows that the sequence itself is right. The synthesized netlis
 BIST simulation does not need. The final netlist of run r09, with the collar resets, passes from unknown start
 values.
 
+Stuck-at patterns
+-----------------
+
+Fault model
+~~~~~~~~~~~
+
+The patterns target single stuck-at-0 and stuck-at-1 faults on every pin of every standard cell of the final
+netlist, uncollapsed: 327,036 pin faults on 50,240 logic cells, flip-flops, latches, clock gates and ties
+included. Structural equivalence collapsing (buffers and inverters, the controlling value of AND and OR gates,
+nets with one load) merges them into 213,508 collapsed faults, which are given for comparison only. The 163,207
+fillers, taps, antenna diodes and decaps have no logic pins and carry no faults. Following "Diagnostic-Driven
+Automatic Test Pattern Generation with Pin-Fix Fault Injection" (Section III.A), every figure below counts the
+uncollapsed pin faults, and the patterns are checked by faults injected at pins (see Validation).
+
+The ATPG model is one capture cycle of full scan. Every chain flip-flop's Q is a pseudo input (the loaded
+value) and its captured value a pseudo output. `test_mode` is 1, `core_rst_n` and `ring_rst_n` are 1, `trst_n` is
+0 and `tms` is 1 (the TAP is held in Test-Logic-Reset), `tck` is 0 and `scan_en` is 0. One capture pulse is
+given on `core_clk` and `ring_clk` together. Each flip-flop's clock is traced from its port through buffers,
+inverters and clock gates, and it captures only when every gate on its path is enabled. No chain flip-flop is
+clocked on the falling edge, and every chain flip-flop's reset is held released in capture. The lockup latches
+are transparent while their enable is low and take part only in the shift. The 12 macros are black boxes, so
+their outputs are unknown (X) to the tester and their inputs are not observed. The 155 flip-flops of the TAP
+are not on a chain: 33 are held in reset and 122 (`u_tap.data_shift`) have no reset and hold unknown values.
+
+`scripts/atpg/liberty_gates.py` generates the cell-to-gate conversion from the Liberty functions of the kit's
+typical view at run time. `scripts/atpg/netlist_model.py` builds the model from the final netlist and the chain
+report, with one gate on every cell pin, so that each pin fault is one fault of the model.
+
+Generation
+~~~~~~~~~~
+
+The ATPG is quaigh 0.0.5 from crates.io (`quaigh atpg`: random patterns, then a SAT check of each remaining
+fault). `make atpg` installs it into the build folder with cargo. Release 0.0.6 does not build here, because
+its SAT solver crate fetches its sources from GitHub at build time. On the whole model of 216,000 gates,
+quaigh's SAT step took about 0.1 s a fault, so the model is split into 36 parts, each holding the whole input
+cone of its outputs, and quaigh runs on each part with seed 1. The parts' patterns are merged, compacted and
+graded by the project's own fault simulator (`scripts/atpg/fault_sim.cpp`: three-valued, 64 patterns a word,
+no fault dropping). On every part the simulator reproduces the detected count that quaigh prints, and every
+known expected response agrees with `quaigh simulate` on the whole model.
+
+quaigh's own proofs of undetectability are not sound on this model. Of 2,834 faults that its parts left
+undetected with no structural reason, `quaigh equiv --sat-only` on each fault's output cone found 2,326
+testable, and its patterns (packed into 474) are added before the final compaction. A fault is therefore
+called redundant only where the equivalence check proves it so, and tied, unused and blocked faults also need a
+structural proof.
+
+Fault classes
+~~~~~~~~~~~~~
+
+The table comes from `make atpg` on the final netlist of run r17 (1,025 s on 4 cores). Each fault falls in the
+first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+     - Causes
+   * - DS, detected by a scan pattern
+     - 214,865
+     - three-valued fault simulation with the macro outputs and the unreset TAP state at X
+   * - DC, detected by the chain test
+     - 83,376
+     - faults that stop or corrupt the shift, by structural rules: the scan path from `scan_in` through each
+       Q and SCD to `scan_out` (35,212), the clock paths of chain flip-flops (26,310), the value that holds a
+       chain flip-flop's reset (11,393), the value that takes SCE low in shift (10,251), clock gate SCE stuck at
+       0 (168), lockup latches (42)
+   * - UT, undetectable, tied
+     - 13,588
+     - resets and `test_mode` held by the tester (7,373, mostly RESET_B stuck at 1 behind `core_rst_n`), and
+       tie cells and the pins they hold (6,215)
+   * - UU, undetectable, unused
+     - 0
+     - every cell output reaches a scan cell, an output or a macro input
+   * - UB, undetectable, blocked
+     - 4
+     - mux2 A0 pins held off by a constant select in `u_ring` and `u_decision.u_chain`
+   * - UR, undetectable, redundant
+     - 508
+     - proved by `quaigh equiv`, mostly nand2 B pins in `u_decision.u_chain` (283)
+   * - AM, ATPG-untestable, macro shadow
+     - 9,704
+     - logic seen only at macro inputs (8,002, largest before DT0, CT1 and FB0 with 812 to 849 each), and
+       logic after macro outputs that no pattern can set (1,702, largest after PT0 with 308)
+   * - AT, ATPG-untestable, TAP
+     - 4,991
+     - the 934 cells that feed the TAP's 155 flip-flops and their outputs, held in Test-Logic-Reset or
+       left unreset
+   * - not detected (aborted or undecided)
+     - 0
+     -
+
+Coverage
+~~~~~~~~
+
+Fault coverage is the detected faults (DS and DC) over all pin faults. Test coverage leaves the undetectable
+faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable ones in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - fault coverage, 298,241 of 327,036
+     - 91.20%
+   * - test coverage, 298,241 of 312,936
+     - 95.30%, against the specification's target of 98%
+   * - scan patterns
+     - 5,016 and the chain test
+   * - faults detected by at least 1, 3 and 5 scan patterns (fault simulation without dropping)
+     - 240,380, 214,010 and 200,594
+   * - defect level, Williams-Brown, with an assumed yield of 90%
+     - 9,234 ppm
+
+The test coverage misses the target by 2.7 points, and the cause is a design-for-test gap. The macro shadow
+alone costs 3.1 points and the TAP 1.6. Scan cannot observe the address, data and control logic in front of the
+12 macros, nor set the logic behind their outputs, so a test-mode bypass around each macro (its inputs folded
+onto its outputs while `test_mode` is 1) is needed in the RTL. That change would also move the layout of
+release 1.1, and it has not been made.
+
+The defect level uses DL = 1 - Y^(1 - T) from "Defect Level Prediction and the DO-RE-ME Test Method"
+(Equation 1), with T the fault coverage. That article shows the relation to be optimistic near full coverage,
+and the multiple-detection profile is given for that reason: 200,594 faults (61% of all) are detected by five
+or more patterns, which the article's section "Excitation and observation" relates to the detection of
+non-target defects. The yield of 90% is an assumption, not a figure of this process.
+
+Pattern file
+~~~~~~~~~~~~
+
+`make views` writes `galley_frc_patterns.txt` and the ATPG report into `build/views` (through `make atpg`, about
+17 minutes). The file is plain text, one record a line, with `#` starting a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - `format galley_frc-scan-patterns 1`, `design`, `netlist PATH SHA256`
+     - the format, and the netlist that the patterns were made from
+   * - `period_ns 50`, `clocks core_clk ring_clk`, `scan_enable scan_en`
+     - the tester cycle, the clocks pulsed together in every shift cycle and once in capture, and the scan enable
+   * - `constant PORT VALUE`
+     - an input held in every phase
+   * - `chains 16`, `chain C LENGTH SCAN_IN SCAN_OUT`
+     - the chains and their lengths in flip-flops
+   * - `inputs N NAMES`, `outputs M NAMES`
+     - the order of the bits in `force` and `measure`
+   * - `pattern K`, `pattern 0 chain_test`, `end`
+     - one pattern; pattern 0 is the chain test
+   * - `load C BITS`
+     - the value each flip-flop of chain C holds after the load
+   * - `force BITS`, `measure BITS`, `capture`
+     - the inputs applied in capture, the outputs expected before the pulse (X is not compared), and the pulse
+   * - `unload C BITS`
+     - the value each flip-flop holds after the capture pulse (X is not compared)
+
+Character i of a load or unload string belongs to the chain element with index i in the chain table, counting
+flip-flops from 0 at `scan_in`. The last character is the first bit that `scan_out` shows. Every load and
+unload takes 465 shift cycles, and a chain of 464 flip-flops takes one pad bit first. Apply a pattern as
+follows:
+
+#. Set `scan_en` to 1 and shift 465 cycles, unloading the previous pattern while you load this one.
+#. Set `scan_en` to 0, apply `force`, and compare the outputs with `measure`.
+#. Pulse `core_clk` and `ring_clk` once, together.
+#. Set `scan_en` to 1 and shift out while the next pattern shifts in, comparing with `unload`.
+
+The chain test loads 0011 repeated, gives no capture pulse, and expects the same bits back.
+
+Test time
+~~~~~~~~~
+
+With the unload overlapping the next load, a pattern costs 465 shift cycles and one capture cycle, and the last
+unload 465 more. The 5,017 patterns, the chain test included, take 5,018 x 465 + 5,017 = 2,338,387 cycles of
+50 ns, or 116.9 ms a part at 20 MHz.
+
+Validation
+~~~~~~~~~~
+
+`make pattern-sim` applies the pattern file to the final netlist through `scan_in` and `scan_out`, with the
+procedure above, and compares every expected bit. It runs at zero delay on cell models that
+`scripts/patsim/cell_models.py` generates from the Liberty functions. The flip-flop models update with
+nonblocking assignments, so the zero-delay clock tree cannot race the data. Verilator (two states) runs every
+pattern twice, once with the macro outputs and the flip-flops' power-up state at 0 and once at 1 and random.
+Icarus (four states) runs the chain test and a random sample, with the macro outputs at X, and fails on an
+unknown at any compared bit.
+
+`make fault-injection` draws a random sample (seed 1) of faults that the ATPG calls detected and of faults that it
+calls undetectable or untestable, injects each at its pin (the pin's own wire inside the cell model, or the net
+for an output pin), and runs the patterns. Every fault called detected must fail a compare. `make scan-patterns`
+runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - every pattern in Verilator, macro outputs and power-up state at 0, then at 1 and random
+     - `make pattern-sim` on r17's netlist and patterns
+     - PASS twice: 5,017 patterns, 35,786,557 bits a run (35,024,125 unload, 762,432 output), 0 mismatches,
+       148 s a run (15,800 cycles a second)
+   * - chain test and 119 random patterns in Icarus, macro outputs at X
+     - the same
+     - PASS: 856,256 bits, 0 mismatches, 0 unknown at a compared bit
+   * - faults injected at pins, small case
+     - `make patsim-ci`
+     - 202 faults (63 DS, 37 DC, 97 UT, 5 UR): every detected one fails a compare, no undetectable one does
+   * - faults injected at pins, full size
+     - `make fault-injection` on r17's netlist and patterns, 307 faults
+     - PASS: 207 faults (72 DS, 28 DC, 47 UT, 4 UB, 5 UR, 34 AM, 17 AT), every detected one fails a compare and
+       no other one does. 8 of the DC faults (a stopped clock, SCE stuck at 0) fail in Icarus only on unknown
+       bits. 3,905 s on 6 cores. The sample was drawn from the fault list before the 8,002 faults seen only at
+       macro inputs moved from UU to AM, and 28 of the 34 AM faults are among them.
+
+Each check is first shown failing on a bad input: a pattern file with one expected bit flipped, a fault that the
+patterns miss listed as detected, a short unload, a pattern file for another netlist and an open constant
+(tests/cases/patsim_*), and for the ATPG a cell without a Liberty function, a wrong detected count, a broken
+chain, a wrong clock domain, a wrong response and an unknown flip-flop (tests/cases/atpg_*). `make test` runs the
+converter, quaigh, the fault simulator, the pattern simulation and the injection check on a small case that it
+builds from `rtl/header_parser.sv` (440 cells, 176 scan flip-flops on two chains) in about two minutes.
+
 What is not covered
 -------------------
 
-No ATPG tool is installed, so no scan patterns have been generated and no stuck-at or transition fault coverage
-is reported. The scan-shift simulation (`make scan-shift`) only shows that every chain shifts at its reported
-length. Capture has not been simulated, and capture at speed is not supported. The macros are not on the
-chains, and the logic around them is reached by scan only through the registers at their pins. Memory BIST
-applies March C- at 120 MHz and detects the faults that March C- detects, with no retention test. The TAP has no
+The patterns are stuck-at only. Capture runs at the 20 MHz shift frequency, so there are no at-speed transition
+or path-delay patterns. The chain test's faults (class DC) are credited by structural rules and not by fault
+simulation through the shift; the injection check samples them. The 168 clock gate SCE faults among them assume
+that the gate's enable falls at some time during the chain test. RESET_B stuck at 1 behind the reset ports
+counts as tied, because the tester holds the resets released, and no pattern pulses a reset. The macros are not
+on the chains, and the logic around them is reached by scan only as far as the registers at their pins (class
+AM). The TAP's logic is exercised by the memory BIST sequence but not graded for faults. Memory BIST applies
+March C- at 120 MHz and detects the faults that March C- detects, with no retention test. The TAP has no
 boundary-scan register.
