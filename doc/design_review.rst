@@ -224,8 +224,7 @@ These were found on release 1.1, after sign-off.
      - minor
      - Each ECO round splits the clock nets whose register pins read over the tree's slew target (130 ps) in
        the extraction, as global routing does on its estimates.
-     - run r19 (clean checkout) and its trial on r17's stages: 114.1 ps estimated after round 1, 115.3 ps
-       routed in round 3
+     - runs r19 and r22 on r17's stages: 110.4 ps at the slow corner in the clock report
    * - J
      - A stricter copy of the kit's antenna deck, which counts a diode only where it joins at the checked
        layer, marked FB1's `A_ADDR[4]` (239.6 on Metal4, net26037) and PT1's `A_ADDR[7]` (229.2 on Metal2,
@@ -236,4 +235,5 @@ These were found on release 1.1, after sign-off.
      - Each ECO round adds the macro pin's own metal to its ratio and gives a macro input over 180 a buffer
        beside the pin. `make strict-antenna` builds the stricter deck in the build folder and runs it on the
        final GDS.
-     - run r19's trial on r17's stages: no macro input over 180 after round 1
+     - runs r19 and r22 on r17's stages: no macro input over 180 after round 1; r22 has no place over 220 in
+       the stricter deck, and sign-off's antenna check passes

@@ -117,14 +117,15 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 0 (routing and DRC); 0 antenna nets
      - 969,536
-   * - `r19 to r21 <r19_r21_clock_and_antenna.rst>`_
+   * - `r19 to r22 <r19_r21_clock_and_antenna.rst>`_
      - clock split and macro antenna check in the repair rounds, on r17's stages up to detailed routing; r20: the
-       same commit from a clean checkout, stopped; r21: round 3 again with more antenna passes
+       same commit from a clean checkout, stopped; r21: round 3 again with more antenna passes; r22: both antenna
+       fixes, sign-off passed but for record
      - 0.00 (worst slack +0.128, sign-off, slow corner)
      - 0.00
      - +0.060
      - 0
-     - 0 (routing and DRC); 1 antenna net in r19, 0 in r21
+     - 0 (routing and DRC); 1 antenna net in r19, 0 in r21 and r22
      - 969,990 (r19)
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by

@@ -1,10 +1,11 @@
-r19 to r21: clock slew and macro antennas in the repair rounds
+r19 to r22: clock slew and macro antennas in the repair rounds
 ==============================================================
 
 Release 1.1 (run r17) left two margins thin. The worst clock pin read 147.7 ps at the slow corner against the
 limit of 150 ps, and a stricter copy of the kit's antenna deck marked two macro address pins over 220. These
 runs change the repair rounds (`flow/lib/route_eco.tcl`) and take the stages up to detailed routing from r17.
-None of them reached SIGNOFF PASS, so release 1.1 stays the signed-off layout.
+Run r22, with every change, passed every sign-off check but record, which needs a new `--record` run. Release
+1.1 stays the signed-off layout.
 
 .. image:: r19_final.png
 
@@ -58,6 +59,13 @@ Runs
      - round 3 of r19 again from its round 2 database
      - 0 antenna nets after the third pass (check_antennas), setup +0.049 ns and hold +0.039 ns before the
        round's repair; not taken to sign-off
+   * - r22
+     - 44674e9 (repair rounds), with r17's constraints
+     - `make final THREADS=8` on r17's stages up to detailed routing, the clock report, the stricter deck and a
+       whole sign-off run
+     - 25 macro inputs buffered; clock slew 110.4 ps slow, 80.0 typical, 62.8 fast; setup +0.1237 ns, hold
+       +0.0608 ns; sign-off 28 passed, failed only record (excepted endpoints 23,032 against 23,028); stricter
+       deck 3 places over 200 (`hold31984` 201.6, `_40096_` 200.5, `output29579` 200.5) and none over 220
 
 Round 3 of r19 repaired hold and setup on 13 cells and rerouted net17181, a scan enable net to a clock gate, on
 Metal4 (ratio 241.9). The single diode of the next antenna pass left it over 200, and the loop stopped because
@@ -66,8 +74,9 @@ r21 cleared the net in its third pass.
 
 The macro check in r19 also overwrote the antenna report of each pass, because check_antennas writes every later
 call to the last report file it was given. So the passes named PT1's `A_BIST_MEN` instead of net17181, and that
-pin got a buffer that it did not need. The check now clears the report file name first. A run of the whole flow
-with both changes was started and did not finish before this record.
+pin got a buffer that it did not need. The check now clears the report file name first. Run r22 took both
+changes through the repair rounds, the final database, the stricter deck and a whole sign-off run, with the
+constraints of r17 (capture still held `scan_en`).
 
 .. code-block:: text
 
@@ -82,21 +91,30 @@ with both changes was started and did not finish before this record.
    * - Figure
      - r17
      - r19
+     - r22
    * - clock slew at registers, slow corner
      - 147.7 ps
+     - 110.4 ps
      - 110.4 ps
    * - macro inputs over 220 in the stricter deck
      - 2 (239.6, 229.2)
      - 0
+     - 0
    * - places over 200 in the stricter deck
      - 11
      - 4
+     - 3
    * - setup and hold, sign-off
      - +0.1285 and +0.061 ns
      - +0.128 and +0.060 ns
+     - +0.1237 and +0.0608 ns
    * - antenna nets, check_antennas
      - 0
      - 1 (0 in r21)
+     - 0
 
-Not checked: r21's database was not extracted, streamed or signed off. The repair rounds of r19 took 4,963 s
-with the machine shared with other work, against 2,548 s for r17.
+Not checked: r21's database was not extracted, streamed or signed off. r22 ran with r17's constraints, so
+capture did not time `scan_en`, and the project's own checks (scan shift, four-state, BIST on the netlist) were
+not rerun on it. The repair rounds took 4,963 s (r19) and 4,092 s (r22) with the machine shared with other work,
+against 2,548 s for r17. The 25 buffers on SRAM inputs and the two clock split buffers cost 5 ps of setup. The
+stage does not fail when its last round leaves an antenna net.

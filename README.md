@@ -26,7 +26,7 @@ antenna metal, and stuck-at patterns are generated and validated. The flow of ma
 | setup, every mode, slow corner | 0 | +0.129 ns | r17 |
 | hold, every mode, slow and fast corners | 0 | +0.061 ns | r17 |
 | clock slew | 150 ps | 117 ps (typical corner), 147.7 ps (slow corner), clock report | r17 |
-| clock slew with the clock split in the repair rounds | 142.5 ps (5% under the limit) | 80.0 ps (typical corner), 110.4 ps (slow corner) | r19 |
+| clock slew with the clock split in the repair rounds | 142.5 ps (5% under the limit) | 80.0 ps (typical corner), 110.4 ps (slow corner) | r19, r22 |
 | core_clk skew at port registers | 0.5 ns | 0.25 ns (slow corner, clock report) | r17 |
 | cells after scan | about 31,000 (planned 34,500 from r01) | 33,621 without buffers and ties | r17 |
 | utilization on the routed design | 53% | 52.94% | r17 |
@@ -114,10 +114,10 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 
 ## Open
 
-signoff/pending holds three rows. The record row waits for the next signed-off run, because the capture mode
-now times `scan_en`. The antenna row comes from run r19, whose last repair round left one scan enable net at a
-ratio of 241.9; the repair rounds now take up to four antenna passes, which cleared it in r21, but no whole run of
-the current flow has reached sign-off. The third row is the stuck-at test coverage of 95.30% against the
+signoff/pending holds two rows. The record row waits for the next signed-off run, because the capture mode now
+times `scan_en` and the repair rounds changed the layout. Run r22, the current repair rounds on r17's stages
+with r17's constraints, passed every other sign-off check, with the clock slew at 110.4 ps and no place over 220
+in the stricter antenna deck. The second row is the stuck-at test coverage of 95.30% against the
 specification's 98%. Scan cannot observe the logic in front of the 12 macros or set the logic behind them
 (9,704 faults), and the TAP is held in Test-Logic-Reset (4,991). Closing that gap needs a test-mode bypass
 around each macro in the RTL, and a new pass of the flow. doc/test.rst gives the classes and their causes.
