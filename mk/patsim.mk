@@ -15,27 +15,33 @@ PATSIM_MACROS ?= $(KIT)/sg13g2_sram/lib
 PATSIM_JOBS ?= 6
 PATSIM_SEED ?= 1
 
-# Icarus runs this many patterns of the full set (the chain test and a random sample), at about 30 cycles a second
+# Icarus runs this many patterns of the full set (the chain test and a random sample), at 16 to 30 cycles a second
 PATSIM_ICARUS_PATTERNS ?= 600
 
 PATSIM_KIT = --liberty $(PATSIM_LIBERTY) --macros $(PATSIM_MACROS) --jobs $(PATSIM_JOBS)
 PATSIM_FULL = --netlist $(PATSIM_NETLIST) --chain-report $(PATSIM_CHAIN_REPORT) $(PATSIM_KIT)
 PATSIM_SMALL = --netlist $(PATSIM_CI_NETLIST) --chain-report $(PATSIM_CI_CHAIN_REPORT) $(PATSIM_KIT)
 
+PATSIM_INPUTS = @for file in $(1); do [ -f $$file ] || { echo "$@: FAIL no file $$file"; exit 1; }; done
+
 .PHONY: pattern-sim fault-injection patsim-ci
 
-# Every pattern in Verilator, a sample in Icarus; about 40 minutes for 4,763 patterns on 6 cores
+# Every pattern in Verilator, a sample in Icarus; about an hour on 6 cores for the r17 pattern set
 pattern-sim:
+	$(call PATSIM_INPUTS,$(PATSIM_PATTERNS) $(PATSIM_NETLIST) $(PATSIM_CHAIN_REPORT) $(PATSIM_LIBERTY))
 	python3 scripts/patsim/pattern_sim.py --patterns $(PATSIM_PATTERNS) $(PATSIM_FULL) \
 	  --icarus-patterns $(PATSIM_ICARUS_PATTERNS) --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/full
 
-# At least 100 detected and 100 undetectable faults; about an hour on 6 cores
+# At least 100 detected and 100 undetectable faults; about 65 minutes on 6 cores for the r17 fault list
 fault-injection:
+	$(call PATSIM_INPUTS,$(PATSIM_PATTERNS) $(PATSIM_FAULTS) $(PATSIM_NETLIST) $(PATSIM_CHAIN_REPORT) $(PATSIM_LIBERTY))
 	python3 scripts/patsim/fault_injection.py --patterns $(PATSIM_PATTERNS) --faults $(PATSIM_FAULTS) $(PATSIM_FULL) \
 	  --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/faults
 
 # The small case in full, then each bad input in tests/cases
+# The small case comes from the ATPG's CI target (make atpg-ci), which must have run first.
 patsim-ci:
+	$(call PATSIM_INPUTS,$(PATSIM_CI_PATTERNS) $(PATSIM_CI_FAULTS) $(PATSIM_CI_NETLIST) $(PATSIM_CI_CHAIN_REPORT) $(PATSIM_LIBERTY))
 	python3 scripts/patsim/pattern_sim.py --patterns $(PATSIM_CI_PATTERNS) $(PATSIM_SMALL) \
 	  --icarus-patterns all --out $(PATSIM_OUT)/ci/patterns
 	python3 scripts/patsim/fault_injection.py --patterns $(PATSIM_CI_PATTERNS) --faults $(PATSIM_CI_FAULTS) $(PATSIM_SMALL) \

@@ -25,7 +25,7 @@ MINIMUM_PER_CLASS = 5
 
 
 class Fault:
-    def __init__(self, fields, line):
+    def __init__(self, fields):
         self.id = int(fields[0])
         self.instance = fields[1]
         self.pin = fields[2]
@@ -33,7 +33,6 @@ class Fault:
         self.kind = fields[4]
         self.detections = int(fields[5])
         self.first = None if fields[6] == "-" else int(fields[6])
-        self.line = line
         self.target = None
         self.note = ""
         self.verilator = None
@@ -55,7 +54,7 @@ def read_faults(path):
             if (len(fields) != 7 or not fields[0].isdigit() or fields[3] not in ("0", "1") or fields[4] not in CLASSES
                     or not fields[5].isdigit() or not (fields[6] == "-" or fields[6].isdigit())):
                 raise Failed(f"{path}:{number}: unparsed fault line '{line.strip()[:100]}'")
-            fault = Fault(fields, number)
+            fault = Fault(fields)
             if fault.id in seen:
                 raise Failed(f"{path}:{number}: fault id {fault.id} given twice")
             seen.add(fault.id)
@@ -509,8 +508,8 @@ def main():
 
     # Report
     report = [f"Fault injection of {arguments.faults}", f"patterns {arguments.patterns}, netlist {arguments.netlist}",
-              f"Sample seed {arguments.seed}. Zero-delay cell models; each fault is a stuck-at forced on the pin's own wire "
-              f"(input) or on the driven net (output).",
+              f"Sample seed {arguments.seed}. Zero-delay cell models. Each fault is a stuck-at on the pin's own wire (input) or "
+              f"on the driven net (output), forced in Icarus and switched in by a multiplexer in a netlist copy in Verilator.",
               "A detected fault runs the chain test and its first detecting pattern; an undetectable one runs every pattern. "
               "Verilator runs every fault; Icarus repeats the detected ones in four states.", "",
               f"{'class':6} {'in list':>8} {'sampled':>8} {'injected':>9} {'detected':>9} {'four-state mismatch':>20} {'disagree':>9}"]

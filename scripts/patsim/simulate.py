@@ -3,6 +3,7 @@
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 import threading
@@ -75,6 +76,9 @@ def build(simulator, folder, design, cells, tag, defines=(), jobs=6, report_ever
                            design.unknown)
     settings = dict(parameters(design), REPORT_EVERY=report_every)
     log_path = os.path.join(folder, f"build_{simulator}.log")
+    for tool in {"icarus": ["iverilog", "vvp"], "verilator": ["verilator", "make"]}.get(simulator, []):
+        if shutil.which(tool) is None:
+            raise Failed(f"{tool} is not installed")
     start = time.time()
     if simulator == "icarus":
         executable = os.path.join(folder, "sim.vvp")
