@@ -130,7 +130,7 @@ $(BUILD)/6_cts.stamp: $(BUILD)/5_scan.odb FORCE
 	@$(STAMP) $@ $< flow/lib/clock_tree.tcl $(CLOCK_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_groute.stamp: $(BUILD)/6_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lib/global_route.tcl $(ECO_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/global_route.tcl flow/lib/observe_taps.tcl $(ECO_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_route.stamp: $(BUILD)/6_groute.odb FORCE
 	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"

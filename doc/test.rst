@@ -256,6 +256,48 @@ capture mode on the final database, the SCE pins that `scan_en` reaches, any of 
 the worst setup and hold slack at the slow and fast corners. Keep `tck` stopped at 0 while `scan_en` changes,
 because the TAP's clock gate takes its test enable from `scan_en` and is not timed against the tester clock.
 
+Macro observation
+~~~~~~~~~~~~~~~~~
+
+Scan cannot see through a macro, so the wrappers fold each macro's input pins onto scan flip-flops. Without the
+fold, the logic that only drives macro pins is untestable (8,660 pin faults in the macro shadow of run r23's
+clock-tree netlist, from `make atpg`). The fold is exclusive-or, so any single changed pin changes exactly one
+folded bit.
+
+The pins are taken at the macro in this order, first bit first, and the last bit named is bit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Pin vector
+     - Folded onto
+   * - `sram_1p_256x64`
+     - A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_EN
+       (151 bits), with A_BM and A_BIST_BM folded apart
+     - read data register `rdata`, 64 bits, while `test_mode` is 1
+   * - `sram_2p_512x32`
+     - A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN,
+       A_BIST_BM, then the same 12 fields of port B, then A_BIST_EN (305 bits)
+     - observation register `observe_q`, 17 bits, in every mode
+
+Each field enters with its highest bit first, as in a Verilog concatenation. B_BIST_EN is the same net as
+A_BIST_EN and enters once. In `sram_2p_512x32`, bit i of the pin vector goes to bit (i mod 17) of `observe_q`.
+The port and BIST fields stand 76 and 152 bits apart, which are not multiples of 17, so a signal that drives a
+pin of both ports (the collar's BIST address and data) lands on two different bits and does not cancel. A
+width of 19 would divide both distances. In `sram_1p_256x64`, bit i
+goes to bit (i mod 64) of the folded value, and A_BM[k] and A_BIST_BM[(k + 29) mod 64] go to bit ((k + 7) mod
+64). The masks are folded apart from the pin vector, so that the data and mask pins of one bit do not cancel
+where one signal drives both. Each register takes the fold of
+the pin values at a rising edge of `core_clk` on that edge. With `test_mode` 0, `rdata` takes A_DOUT as before.
+
+The two-port macros keep no read-data bypass. A multiplexer in front of their read data register would cost most
+of the 0.78 ns of wire budget on that path (GALLEY-FRC plan, section Memories), so the read data register's
+inputs behind a two-port macro stay in the macro shadow. Hold repair puts buffers and delay cells between the
+synthesized taps and the pins. The global routing stage moves each tap to the pin's own net after hold repair
+(`flow/lib/observe_taps.tcl`), so those cells are observed too. Cells that the repair rounds on the routed
+database add later are not moved.
+
 Port timing
 ~~~~~~~~~~~
 

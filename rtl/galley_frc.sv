@@ -337,6 +337,7 @@ module galley_frc
   sram_1p_256x64 u_pt0 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
     .request(pt_request[0]),
     .rdata(pt_rdata[0]),
     .bist_enable(collar_bist_enable[0]),
@@ -367,6 +368,7 @@ module galley_frc
   sram_1p_256x64 u_pt1 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
     .request(pt_request[1]),
     .rdata(pt_rdata[1]),
     .bist_enable(collar_bist_enable[1]),

@@ -5,6 +5,7 @@ module sram_1p_256x64
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  sram256_request_t request,
   output logic [63:0] rdata,
   input  logic bist_enable,
@@ -17,6 +18,10 @@ module sram_1p_256x64
   logic macro_men;
   logic macro_bist_men;
   logic [63:0] dout;
+
+  localparam int PIN_BITS = 2 * ($bits(sram256_request_t) - 64) + 1;
+  logic [PIN_BITS-1:0] pins;
+  logic [63:0] bypass;
 
   // Delay BIST_EN by one cycle so that the guard sees each edge coming
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,9 +59,26 @@ module sram_1p_256x64
     .A_BIST_BM(bist.bm)
   );
 
+  // Fold the macro's input pins onto its read data in test mode
+  // Added after the RTL freeze, because the stuck-at coverage report put the logic that only drives these pins,
+  // and the read data register's input, in the macro shadow. The read path has 2.3 ns to spare, which holds the
+  // multiplexer. The masks are folded apart so that din and bm of one bit do not cancel where one signal
+  // drives both.
+  assign pins = {macro_men, request.wen, request.ren, request.addr, request.din,
+                 macro_bist_men, bist.wen, bist.ren, bist.addr, bist.din,
+                 bist_pin};
+
+  always_comb begin
+    bypass = '0;
+    for (int i = 0; i < PIN_BITS; i++)
+      bypass[i % 64] = bypass[i % 64] ^ pins[i];
+    for (int i = 0; i < 64; i++)
+      bypass[(i + 7) % 64] = bypass[(i + 7) % 64] ^ request.bm[i] ^ bist.bm[(i + 29) % 64];
+  end
+
   // Register read data at the pins
   always_ff @(posedge clk) begin
-    rdata <= dout;
+    rdata <= test_mode ? bypass : dout;
   end
 
 `ifndef SYNTHESIS

@@ -24,6 +24,12 @@ module sram_2p_512x32
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
+  localparam int PIN_BITS = 4 * $bits(sram512_request_t) + 1;
+  localparam int OBSERVE_BITS = 17;
+  logic [PIN_BITS-1:0] pins;
+  logic [OBSERVE_BITS-1:0] observe_d;
+  (* keep *) logic [OBSERVE_BITS-1:0] observe_q;
+
   // Delay BIST_EN by one cycle so that the guard sees each edge coming
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,6 +89,26 @@ module sram_2p_512x32
   always_ff @(posedge clk) begin
     a_rdata <= a_dout;
     b_rdata <= b_dout;
+  end
+
+  // Fold the macro's input pins onto scan cells
+  // Added after the RTL freeze, because the stuck-at coverage report put the logic that only drives these pins
+  // in the macro shadow. The register has no reader, so synthesis must keep it. The read data keeps no bypass,
+  // since a multiplexer there would take most of the two-port read path's 0.78 ns of wire budget.
+  assign pins = {a_men, a_request.wen, a_request.ren, a_request.addr, a_request.din, a_request.bm,
+                 a_bist_men, a_bist.wen, a_bist.ren, a_bist.addr, a_bist.din, a_bist.bm,
+                 b_men, b_request.wen, b_request.ren, b_request.addr, b_request.din, b_request.bm,
+                 b_bist_men, b_bist.wen, b_bist.ren, b_bist.addr, b_bist.din, b_bist.bm,
+                 bist_pin};
+
+  always_comb begin
+    observe_d = '0;
+    for (int i = 0; i < PIN_BITS; i++)
+      observe_d[i % OBSERVE_BITS] = observe_d[i % OBSERVE_BITS] ^ pins[i];
+  end
+
+  always_ff @(posedge clk) begin
+    observe_q <= observe_d;
   end
 
 `ifndef SYNTHESIS

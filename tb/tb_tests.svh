@@ -615,6 +615,8 @@
     reg_write(REG_PATH_SOURCE, 32'h0000_0042);
 
     // Repeat the sweep in test mode with pulses shorter than a ring cycle, since there the reset skips the synchronizer
+    // Stop the frames first, because in test mode the path table's read data is the macros' input fold.
+    stop_traffic();
     $display("ring_reset: reset over the round trip with test_mode high");
     test_mode = 1'b1;
     for (int offset = 0; offset < 12; offset++) begin
@@ -632,6 +634,9 @@
       reg_read(REG_PATH_DATA, data);
     end
     test_mode = 1'b0;
+    fork
+      background_traffic();
+    join_none
     reg_write(REG_PATH_SOURCE, 32'h0000_0042);
 
     // An access in the first ring cycle after the release

@@ -91,6 +91,10 @@ set clock_split_radius 100.0
 set setup_margin 0.3
 set hold_margin 0.05
 
+# Observation taps
+# The registers that the macro wrappers fold their pins onto
+set observe_sinks {*.observe_q* u_pt?.rdata*}
+
 # Corners
 # Sign-off times the slow corner with maximum and the fast corner with minimum parasitics, whose SPEF files
 # differ from the nominal extraction only in their capacitance unit. The flow scales its estimates and its

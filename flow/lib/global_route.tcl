@@ -25,6 +25,11 @@ source $::env(ECO_TCL)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
+# Move the observation taps behind the macro pins' buffers, then repair the nets that they join
+source [file join [file dirname [info script]] observe_taps.tcl]
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
 global_connect

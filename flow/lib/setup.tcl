@@ -131,13 +131,31 @@ proc read_scan_constraints {} {
 }
 
 # Find the registers that capture a macro's read data at its pins
+# The search goes through two levels of logic, since a single-port macro's read data passes the test-mode fold's
+# multiplexer.
 proc capture_registers {macro} {
   set registers {}
+  set nets {}
   foreach iterm [$macro getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm CLK] ne "NULL"} { lappend registers [$load getInst] }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$load getMTerm] getName] eq "D" && [lsearch -exact $registers $inst] < 0} { lappend registers $inst }
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
     }
+    set nets $next
   }
   return $registers
 }
