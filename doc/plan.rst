@@ -515,6 +515,12 @@ Frame buffer words 0 to 511 are in FB0 (bits 63:32) and FB1 (bits 31:0), words 5
 The device table bank is device index bits 10:9 (DT0 to DT3). The chain entry of exchange X is at address X of
 CT0 (bits 63:32) and CT1 (bits 31:0). Path-table way w is in PT(w).
 
+Each wrapper also folds its macro's input pins onto scan flip-flops by exclusive-or, so that scan can observe the
+logic that only drives the pins. The single-port wrapper's read data register takes the fold instead of A_DOUT
+while `test_mode` is 1, so `test_mode` must be 0 in functional operation. The two-port wrapper folds its pins onto
+a 17-bit register that nothing reads, and its read data keeps no bypass, because the read path has no room for a
+multiplexer. The GALLEY-FRC test document, section Macro observation, gives the fold bit by bit.
+
 Parser to decision core
 ~~~~~~~~~~~~~~~~~~~~~~~
 

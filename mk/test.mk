@@ -15,4 +15,4 @@ bench:
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_gplace.odb --out build/signoff/early
 
-test: function bound-checks ci-flow ci-cases four-state signoff-early check-floorplan atpg-ci patsim-ci
+test: function bound-checks macro-fold ci-flow ci-cases four-state signoff-early check-floorplan atpg-ci patsim-ci

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # Find the cells that only feed the observation registers
 set sinks {}
 foreach inst [$block getInsts] {
+  if {[$inst findITerm D] eq "NULL"} continue
   foreach pattern $observe_sinks {
     if {[string match $pattern [$inst getName]]} { lappend sinks $inst; break }
   }

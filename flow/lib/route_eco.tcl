@@ -54,7 +54,7 @@ set macro_areas [macro_antenna_areas]
 # check_antennas leaves out the metal inside a macro (ANTENNAPARTIALMETALAREA), so it passed FB1's A_ADDR[4] and
 # PT1's A_ADDR[7] in run r17 at 165 and 166, which the kit's deck, counting a diode only where it joins at the layer
 # checked, read as 239.6 and 229.2. The limit keeps the 10% margin of repair_antennas under the rule's 200; on
-# r17 the deck read up to 7.6 more than this sum.
+# r17 the deck read 1.2 to 1.3 more than this sum.
 set eco_macro_antenna_limit 180.0
 
 # Add a macro input's own metal to the ratios that check_antennas gives its pin, layer by layer, and sum the
