@@ -209,7 +209,8 @@ These were found on release 1.1, after sign-off.
        the 50 ns period. The flow still leaves `scan_en` out of its repair at 120 MHz.
      - sign-off timing on run r17's database with the new capture constraints: setup +23.1 ns and hold
        +5.1 ns from `scan_en` (passes); `make scan-enable`: every SCE pin timed, fails on a capture file that
-       holds `scan_en` (tests/cases/scan_enable_held.sdc)
+       holds `scan_en` (tests/cases/scan_enable_held.sdc); run r24 from an empty build folder: 7,762 SCE pins
+       timed, setup +22.5 ns, hold +5.1 ns, and sign-off passes
    * - H
      - The README named releases by tags, which a clone of main does not carry.
      - minor
@@ -224,7 +225,8 @@ These were found on release 1.1, after sign-off.
      - minor
      - Each ECO round splits the clock nets whose register pins read over the tree's slew target (130 ps) in
        the extraction, as global routing does on its estimates.
-     - runs r19 and r22 on r17's stages: 110.4 ps at the slow corner in the clock report
+     - runs r19 and r22 on r17's stages: 110.4 ps at the slow corner in the clock report; run r24 from an
+       empty build folder: 123.2 ps
    * - J
      - A stricter copy of the kit's antenna deck, which counts a diode only where it joins at the checked
        layer, marked FB1's `A_ADDR[4]` (239.6 on Metal4, net26037) and PT1's `A_ADDR[7]` (229.2 on Metal2,
@@ -236,4 +238,6 @@ These were found on release 1.1, after sign-off.
        beside the pin. `make strict-antenna` builds the stricter deck in the build folder and runs it on the
        final GDS.
      - runs r19 and r22 on r17's stages: no macro input over 180 after round 1; r22 has no place over 220 in
-       the stricter deck, and sign-off's antenna check passes
+       the stricter deck, and sign-off's antenna check passes; run r24 from an empty build folder: no macro
+       input over 180 after round 1, two places over 200 (200.3 and 200.1) and none over 220 in the stricter
+       deck

@@ -44,12 +44,12 @@ The chains are balanced to within 1% and ordered by placement, so a chain's flip
 units stand in its strip of the die. A lockup latch (sg13g2_dllrq_1) stands at every change of clock domain
 along a chain. Its enable is the launching flip-flop's clock, active low, so it is transparent while that clock
 is low and holds the bit through the high phase. It adds no shift cycle. A chain's length below counts
-flip-flops only, and the longest chain sets 465 shift cycles a pattern.
+flip-flops only, and the longest chain sets 475 shift cycles a pattern.
 
-The table comes from the final database of run r13, and `make views` on run r17 wrote the same table. The index of a latch's position counts the chain's flip-flops from 0 at `scan_in`. The first flip-flop is the one next to
+The table comes from the final database of run r24. The index of a latch's position counts the chain's flip-flops from 0 at `scan_in`. The first flip-flop is the one next to
 `scan_in`, and the last one, next to `scan_out`, is the first bit that the tester sees after a capture.
 
-.. Chain table written by scripts/scan_def.tcl (make scan-def) from the final database of run r13; the same for run r17.
+.. Chain table written by scripts/scan_def.tcl (make scan-def) from the final database of run r24.
 
 .. list-table::
    :header-rows: 1
@@ -65,145 +65,145 @@ The table comes from the final database of run r13, and `make views` on run r17 
    * - 0
      - `scan_in[0]`
      - `scan_out[0]`
-     - 464
+     - 474
      - core_clk
      - none
      - `u_fb2.b_rdata[0]$_DFF_P_`
-     - `u_fb2.b_rdata[9]$_DFF_P_`
+     - `u_fb2.b_rdata[7]$_DFF_P_`
    * - 1
      - `scan_in[1]`
      - `scan_out[1]`
-     - 464
+     - 475
      - core_clk
      - none
-     - `u_fb2_collar.address[2]$_DFFE_PN0P_`
-     - `u_fb2_collar.check_address_1[7]$_DFF_PN0_`
+     - `u_fb2.b_rdata[12]$_DFF_P_`
+     - `u_fb2.bist_settled$_DFF_PN0_`
    * - 2
      - `scan_in[2]`
      - `scan_out[2]`
-     - 464
+     - 475
      - core_clk
      - none
-     - `u_fb2_collar.expect_1$_DFF_PN0_`
-     - `u_fb2.b_rdata[19]$_DFF_P_`
+     - `u_fb2_collar.check_address_2[1]$_DFF_PN0_`
+     - `u_fb2.b_rdata[17]$_DFF_P_`
    * - 3
      - `scan_in[3]`
      - `scan_out[3]`
-     - 465
+     - 475
      - core_clk
      - none
-     - `u_decision.u_chain.age[779]$_DFFE_PN0P_`
-     - `u_decision.u_chain.age[458]$_DFFE_PN0P_`
+     - `u_decision.u_chain.age[71]$_DFFE_PN0P_`
+     - `u_fb2.b_rdata[27]$_DFF_P_`
    * - 4
      - `scan_in[4]`
      - `scan_out[4]`
-     - 464
+     - 475
      - core_clk
      - none
-     - `u_decision.u_chain.age[904]$_DFFE_PN0P_`
-     - `u_decision.u_chain.age[896]$_DFFE_PN0P_`
+     - `u_decision.u_chain.age[72]$_DFFE_PN0P_`
+     - `u_decision.u_chain.age[193]$_DFFE_PN0P_`
    * - 5
      - `scan_in[5]`
      - `scan_out[5]`
-     - 464
+     - 475
      - core_clk
      - none
-     - `u_decision.u_chain.age[463]$_DFFE_PN0P_`
-     - `u_decision.u_chain.allocated[316]$_DFFE_PN0P_`
+     - `u_decision.u_chain.age[140]$_DFFE_PN0P_`
+     - `u_decision.u_chain.age[201]$_DFFE_PN0P_`
    * - 6
      - `scan_in[6]`
      - `scan_out[6]`
-     - 465
+     - 475
      - core_clk
      - none
-     - `u_decision.u_chain.age[384]$_DFFE_PN0P_`
-     - `u_fb3.b_rdata[0]$_DFF_P_`
+     - `u_fb3.b_rdata[1]$_DFF_P_`
+     - `u_fb3.b_rdata[7]$_DFF_P_`
    * - 7
      - `scan_in[7]`
      - `scan_out[7]`
-     - 464
-     - core_clk, ring_clk
-     - scan_lockup_0 after flip-flop 458
-     - `u_fb3.b_rdata[5]$_DFF_P_`
-     - `u_ring.wdata_low[5]$_DFF_P_`
+     - 475
+     - core_clk
+     - none
+     - `u_intake.write_row[2]$_DFF_P_`
+     - `u_fb3_collar.op_write$_DFF_PN0_`
    * - 8
      - `scan_in[8]`
      - `scan_out[8]`
-     - 464
+     - 475
      - ring_clk, core_clk, ring_clk
-     - scan_lockup_1 after flip-flop 3, scan_lockup_2 after flip-flop 451
-     - `u_ring.wdata_high[0]$_DFF_P_`
+     - scan_lockup_0 after flip-flop 6, scan_lockup_1 after flip-flop 461
+     - `u_ring.wdata_high[5]$_DFF_P_`
      - `u_ring.wdata_low[2]$_DFF_P_`
    * - 9
      - `scan_in[9]`
      - `scan_out[9]`
-     - 465
-     - ring_clk, core_clk
-     - scan_lockup_3 after flip-flop 10
-     - `u_ring.wdata_low[13]$_DFF_P_`
-     - `u_slots.g_slot[9].stored_be[0]$_SDFF_PP0_`
+     - 475
+     - ring_clk, core_clk, ring_clk
+     - scan_lockup_2 after flip-flop 11, scan_lockup_3 after flip-flop 469
+     - `u_ring.wdata_low[11]$_DFF_P_`
+     - `u_ring.wdata_low[10]$_DFF_P_`
    * - 10
      - `scan_in[10]`
      - `scan_out[10]`
-     - 464
-     - ring_clk, core_clk, ring_clk
-     - scan_lockup_4 after flip-flop 7, scan_lockup_5 after flip-flop 455
-     - `u_ring.address[15]$_DFF_P_`
-     - `u_ring.address[8]$_DFF_P_`
+     - 475
+     - ring_clk, core_clk, ring_clk, core_clk, ring_clk
+     - scan_lockup_4 after flip-flop 1, scan_lockup_5 after flip-flop 160, scan_lockup_6 after flip-flop 170, scan_lockup_7 after flip-flop 472
+     - `u_ring.address[11]$_DFF_P_`
+     - `u_ring.response_rdata[13]$_SDFF_PN0_`
    * - 11
      - `scan_in[11]`
      - `scan_out[11]`
-     - 464
-     - ring_clk, core_clk, ring_clk, core_clk, ring_clk
-     - scan_lockup_6 after flip-flop 1, scan_lockup_7 after flip-flop 273, scan_lockup_8 after flip-flop 297, scan_lockup_9 after flip-flop 461
-     - `u_ring.response_rdata[26]$_SDFF_PN0_`
-     - `u_ring.u_ring_reset.stage[1]$_DFF_PN0_`
+     - 475
+     - ring_clk, core_clk, ring_clk, core_clk
+     - scan_lockup_8 after flip-flop 1, scan_lockup_9 after flip-flop 287, scan_lockup_10 after flip-flop 305
+     - `u_ring.u_ring_reset.stage[0]$_DFF_PN0_`
+     - `u_slots.g_slot[2].stored_be[7]$_SDFF_PP0_`
    * - 12
      - `scan_in[12]`
      - `scan_out[12]`
-     - 465
-     - ring_clk, core_clk, ring_clk, core_clk
-     - scan_lockup_10 after flip-flop 9, scan_lockup_11 after flip-flop 288, scan_lockup_12 after flip-flop 329
+     - 475
+     - ring_clk, core_clk, ring_clk
+     - scan_lockup_11 after flip-flop 2, scan_lockup_12 after flip-flop 427
+     - `u_ring.ring_out_data[0]$_DFF_P_`
      - `u_ring.ring_out_data[5]$_DFF_P_`
-     - `u_slots.g_slot[1].stored_be[5]$_SDFF_PP0_`
    * - 13
      - `scan_in[13]`
      - `scan_out[13]`
-     - 464
-     - ring_clk, core_clk
-     - scan_lockup_13 after flip-flop 0
-     - `u_ring.u_bridge.u_acknowledge_sync.q$_DFF_PN1_`
-     - `u_ct1.a_rdata[9]$_DFF_P_`
+     - 475
+     - ring_clk, core_clk, ring_clk, core_clk
+     - scan_lockup_13 after flip-flop 2, scan_lockup_14 after flip-flop 160, scan_lockup_15 after flip-flop 164
+     - `u_ring.ring_out_data[15]$_DFF_P_`
+     - `u_ct1.a_rdata[2]$_DFF_P_`
    * - 14
      - `scan_in[14]`
      - `scan_out[14]`
-     - 464
+     - 475
      - core_clk
      - none
-     - `u_ct1_collar.op_write$_DFF_PN0_`
-     - `u_ct1.a_rdata[16]$_DFF_P_`
+     - `u_ct1.a_rdata[15]$_DFF_P_`
+     - `u_ct1.a_rdata[13]$_DFF_P_`
    * - 15
      - `scan_in[15]`
      - `scan_out[15]`
-     - 465
+     - 475
      - core_clk
      - none
-     - `u_ct1.a_rdata[18]$_DFF_P_`
-     - `u_steering.fab_tag[5]$_DFF_P_`
+     - `u_ct1.a_rdata[30]$_DFF_P_`
+     - `u_steering.fab_data[1]$_DFF_P_`
 
-In all, 7,429 flip-flops are on the chains with 14 lockup latches. The 155 flip-flops of the TAP are not
+In all, 7,599 flip-flops are on the chains with 16 lockup latches. The 155 flip-flops of the TAP are not
 scanned. `galley_frc_scan.txt` lists the chains in this form, one element a line from `scan_in` to
 `scan_out` (the index counts flip-flops, and a latch has `-`)::
 
-   chain 7
-   scan_in scan_in[7]
-   scan_out scan_out[7]
-   length 464
-   flop 0 core_clk u_fb3.b_rdata\[5\]$_DFF_P_
+   chain 8
+   scan_in scan_in[8]
+   scan_out scan_out[8]
+   length 475
+   flop 0 ring_clk u_ring.wdata_high\[5\]$_DFF_P_
    ...
-   flop 458 core_clk u_ring.u_bridge.reg_wdata\[12\]$_DFF_P_
-   latch - core_clk scan_lockup_0
-   flop 459 ring_clk u_ring.wdata_high\[1\]$_DFF_P_
+   flop 6 ring_clk u_ring.wdata_low\[7\]$_DFF_P_
+   latch - ring_clk scan_lockup_0
+   flop 7 core_clk u_decision.u_registers.reg_rdata\[2\]$_DFFE_PN0P_
    ...
    end
 
@@ -249,9 +249,9 @@ MHz.
 The capture constraints hold only `test_mode` and leave `scan_en` free, so each change of `scan_en` is timed at
 the 50 ns tester period to every scan flip-flop and clock gate. You can change `scan_en` in the same window as
 `scan_in` (5 ns to 20 ns after the rising edge of `core_clk`) with the clocks running, and no dead period is
-needed before the next edge. In the sign-off timing of the final layout (run r17's database with these
-constraints) the paths from `scan_en` to the 7,429 scan flip-flops and 163 clock gates have at least 23.1 ns of
-setup slack at the slow corner and 5.1 ns of hold slack at the fast corner. `make scan-enable` reports, for
+needed before the next edge. On the final database of run r24, `make scan-enable` gives the paths from
+`scan_en` to the 7,599 scan flip-flops and 163 clock gates at least 22.5 ns of setup slack at the slow corner
+and 5.1 ns of hold slack at the fast corner, and sign-off timing passes capture mode. `make scan-enable` reports, for
 capture mode on the final database, the SCE pins that `scan_en` reaches, any of them without a timed path, and
 the worst setup and hold slack at the slow and fast corners. Keep `tck` stopped at 0 while `scan_en` changes,
 because the TAP's clock gate takes its test enable from `scan_en` and is not timed against the tester clock.
@@ -282,21 +282,25 @@ The pins are taken at the macro in this order, first bit first, and the last bit
      - observation register `observe_q`, 17 bits, in every mode
 
 Each field enters with its highest bit first, as in a Verilog concatenation. B_BIST_EN is the same net as
-A_BIST_EN and enters once. In `sram_2p_512x32`, bit i of the pin vector goes to bit (i mod 17) of `observe_q`.
-The port and BIST fields stand 76 and 152 bits apart, which are not multiples of 17, so a signal that drives a
-pin of both ports (the collar's BIST address and data) lands on two different bits and does not cancel. A
-width of 19 would divide both distances. In `sram_1p_256x64`, bit i
-goes to bit (i mod 64) of the folded value, and A_BM[k] and A_BIST_BM[(k + 29) mod 64] go to bit ((k + 7) mod
-64). The masks are folded apart from the pin vector, so that the data and mask pins of one bit do not cancel
-where one signal drives both. Each register takes the fold of
-the pin values at a rising edge of `core_clk` on that edge. With `test_mode` 0, `rdata` takes A_DOUT as before.
+A_BIST_EN and enters once. Each register takes the fold of the pin values at a rising edge of `core_clk` on that
+edge. With `test_mode` 0, `rdata` takes A_DOUT, as in functional operation.
 
-The two-port macros keep no read-data bypass. A multiplexer in front of their read data register would cost most
-of the 0.78 ns of wire budget on that path (GALLEY-FRC plan, section Memories), so the read data register's
-inputs behind a two-port macro stay in the macro shadow. Hold repair puts buffers and delay cells between the
-synthesized taps and the pins. The global routing stage moves each tap to the pin's own net after hold repair
-(`flow/lib/observe_taps.tcl`), so those cells are observed too. Cells that the repair rounds on the routed
-database add later are not moved.
+In `sram_2p_512x32`, bit i of the pin vector goes to bit (i mod 17) of `observe_q`. The port and BIST fields
+stand 76 and 152 bits apart, which are not multiples of 17, so a signal that drives a pin of both ports (the
+collar's BIST address and data) lands on two different bits and does not cancel. A width of 19 would divide
+both distances.
+
+In `sram_1p_256x64`, bit i of the pin vector goes to bit (i mod 64) of the fold, and A_BM[k] and A_BIST_BM[(k +
+29) mod 64] go to bit ((k + 7) mod 64). The masks are folded apart from the pin vector, so that the data and mask
+pins of one bit do not cancel where one signal drives both.
+
+The two-port macros keep no read-data bypass. A multiplexer in front of their read data register (sg13g2_mux2_1,
+0.2 to 0.35 ns at the slow corner in the kit's Liberty) would take more than the 0.235 ns of slack that the path
+keeps in run r24, out of the 0.78 ns of wire budget in the GALLEY-FRC plan (section Memories). So the read data
+register's inputs behind a two-port macro stay in the macro shadow. Hold repair puts buffers and delay cells between the
+synthesized taps and the pins. After hold repair, the global routing stage moves each tap that has such cells
+in front of its pin to the pin's own net (`flow/lib/observe_taps.tcl`): 352 of the 1,005 taps, behind 729 cells,
+in run r24. Cells that the repair rounds on the routed database add later are not moved.
 
 Port timing
 ~~~~~~~~~~~
@@ -355,8 +359,8 @@ the edge is the one seen inside the block after the clock tree.
      - strobe the output 16 ns before the next edge
 
 Every output also has a minimum output delay of 0, so the tester may expect an output to hold its old value up to
-the clock edge. In run r17 shift and capture meet setup and hold at every corner (sign-off: setup +0.129 ns,
-hold +0.061 ns over all modes), and the port windows are met. In run r09 hold missed by 0.10 ns at the fast
+the clock edge. In run r24 shift and capture meet setup and hold at every corner (sign-off: setup +0.256 ns,
+hold +0.055 ns over all modes), and the port windows are met. In run r09 hold missed by 0.10 ns at the fast
 corner on two endpoints inside the block.
 
 Memory BIST
@@ -629,6 +633,11 @@ netlist).
      - unknown
      - PASS, all 12 macros, the SVF replayed in 2,208 `tck` and 13,254 `core_clk` cycles
      - 24 s
+   * - final netlist, run r24, with the macro fold
+     - unknown
+     - PASS, all 12 macros, the SVF replayed in 2,208 `tck` and 13,254 `core_clk` cycles, both planted faults
+       reported
+     - 24 s
 
 In every run that passed, the replay took 2,208 `tck` and 13,254 `core_clk` cycles. The collars of run r06 have
 no reset on their March address registers, and from unknown start values MBIST_CTRL never reads done. The random start values hide that, and they would hide any other register that never loses an unknown,
@@ -643,10 +652,10 @@ Fault model
 ~~~~~~~~~~~
 
 The patterns target single stuck-at-0 and stuck-at-1 faults on every pin of every standard cell of the final
-netlist, uncollapsed: 327,036 pin faults on 50,240 logic cells, flip-flops, latches, clock gates and ties
-included. Structural equivalence collapsing (buffers and inverters, the controlling value of AND and OR gates,
-nets with one load) merges them into 213,508 collapsed faults, which are given for comparison only. The 163,207
-fillers, taps, antenna diodes and decaps have no logic pins and carry no faults. Following "Diagnostic-Driven
+netlist, uncollapsed: 344,524 pin faults on 52,899 logic cells, flip-flops, latches, clock gates and ties
+included (run r24). Structural equivalence collapsing (buffers and inverters, the controlling value of AND and
+OR gates, nets with one load) merges them into 223,191 collapsed faults, which are given for comparison only. The
+161,589 fillers, taps, antenna diodes and decaps have no logic pins and carry no faults. Following "Diagnostic-Driven
 Automatic Test Pattern Generation with Pin-Fix Fault Injection" (Section III.A), every figure below counts the
 uncollapsed pin faults, and the patterns are checked by faults injected at pins (see Validation).
 
@@ -657,7 +666,8 @@ given on `core_clk` and `ring_clk` together. Each flip-flop's clock is traced fr
 inverters and clock gates, and it captures only when every gate on its path is enabled. No chain flip-flop is
 clocked on the falling edge, and every chain flip-flop's reset is held released in capture. The lockup latches
 are transparent while their enable is low and take part only in the shift. The 12 macros are black boxes, so
-their outputs are unknown (X) to the tester and their inputs are not observed. The 155 flip-flops of the TAP
+their outputs are unknown (X) to the tester and their inputs are not observed, except through the fold of
+their pins (see Macro observation). The 155 flip-flops of the TAP
 are not on a chain: 33 are held in reset and 122 (`u_tap.data_shift`) have no reset and hold unknown values.
 
 `scripts/atpg/liberty_gates.py` generates the cell-to-gate conversion from the Liberty functions of the kit's
@@ -669,23 +679,23 @@ Generation
 
 The ATPG is quaigh 0.0.5 from crates.io (`quaigh atpg`: random patterns, then a SAT check of each remaining
 fault). `make atpg` installs it into the build folder with cargo. Release 0.0.6 does not build here, because
-its SAT solver crate fetches its sources from GitHub at build time. On the whole model of 216,000 gates,
+its SAT solver crate fetches its sources from GitHub at build time. On the whole model of 220,000 gates,
 quaigh's SAT step took about 0.1 s a fault, so the model is split into 36 parts, each holding the whole input
 cone of its outputs, and quaigh runs on each part with seed 1. The parts' patterns are merged, compacted and
 graded by the project's own fault simulator (`scripts/atpg/fault_sim.cpp`: three-valued, 64 patterns a word,
 no fault dropping). On every part the simulator reproduces the detected count that quaigh prints, and every
 known expected response agrees with `quaigh simulate` on the whole model.
 
-quaigh's own proofs of undetectability are not sound on this model. Of 2,834 faults that its parts left
-undetected with no structural reason, `quaigh equiv --sat-only` on each fault's output cone found 2,326
-testable, and its patterns (packed into 474) are added before the final compaction. A fault is therefore
+quaigh's own proofs of undetectability are not sound on this model. Of 3,757 faults that its parts left
+undetected with no structural reason in run r24, `quaigh equiv --sat-only` on each fault's output cone found
+2,391 testable, and its patterns (packed into 484) are added before the final compaction. A fault is therefore
 called redundant only where the equivalence check proves it so, and tied, unused and blocked faults also need a
 structural proof.
 
 Fault classes
 ~~~~~~~~~~~~~
 
-The table comes from `make atpg` on the final netlist of run r17 (1,025 s on 4 cores). Each fault falls in the
+The table comes from `make atpg` on the final netlist of run r24 (682 s on 5 cores). Each fault falls in the
 first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
 
 .. list-table::
@@ -695,34 +705,36 @@ first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
      - Faults
      - Causes
    * - DS, detected by a scan pattern
-     - 214,865
+     - 233,133
      - three-valued fault simulation with the macro outputs and the unreset TAP state at X
    * - DC, detected by the chain test
-     - 83,376
+     - 84,928
      - faults that stop or corrupt the shift, by structural rules: the scan path from `scan_in` through each
-       Q and SCD to `scan_out` (35,212), the clock paths of chain flip-flops (26,310), the value that holds a
-       chain flip-flop's reset (11,393), the value that takes SCE low in shift (10,251), clock gate SCE stuck at
-       0 (168), lockup latches (42)
+       Q and SCD to `scan_out` (36,096), the clock paths of chain flip-flops (26,330), the value that holds a
+       chain flip-flop's reset (11,829), the value that takes SCE low in shift (10,457), clock gate SCE stuck at
+       0 (168), lockup latches (48)
    * - UT, undetectable, tied
-     - 13,588
-     - resets and `test_mode` held by the tester (7,373, mostly RESET_B stuck at 1 behind `core_rst_n`), and
-       tie cells and the pins they hold (6,215)
+     - 14,653
+     - resets and `test_mode` held by the tester (8,094, mostly RESET_B stuck at 1 behind `core_rst_n`), and
+       tie cells and the pins they hold (6,559)
    * - UU, undetectable, unused
      - 0
      - every cell output reaches a scan cell, an output or a macro input
    * - UB, undetectable, blocked
-     - 4
-     - mux2 A0 pins held off by a constant select in `u_ring` and `u_decision.u_chain`
+     - 301
+     - the single-port wrappers' read data multiplexers, whose macro side `test_mode` holds off (297), and
+       mux2 A0 pins held off by a constant select in `u_ring` and `u_decision.u_chain` (4)
    * - UR, undetectable, redundant
-     - 508
-     - proved by `quaigh equiv`, mostly nand2 B pins in `u_decision.u_chain` (283)
+     - 1,366
+     - proved by `quaigh equiv`, mostly nand2, nand3 and xnor2 pins in `u_decision.u_chain` (1,116)
    * - AM, ATPG-untestable, macro shadow
-     - 9,704
-     - logic seen only at macro inputs (8,002, largest before DT0, CT1 and FB0 with 812 to 849 each), and
-       logic after macro outputs that no pattern can set (1,702, largest after PT0 with 308)
+     - 5,108
+     - tie cells on constant macro pins (1,962), buffers and delay cells between a pin and no moved tap
+       (2,042), the two-port read data registers' inputs (960), and the single-port multiplexers' A_DOUT
+       inputs (144)
    * - AT, ATPG-untestable, TAP
-     - 4,991
-     - the 934 cells that feed the TAP's 155 flip-flops and their outputs, held in Test-Logic-Reset or
+     - 5,035
+     - the 947 cells that feed the TAP's 155 flip-flops and their outputs, held in Test-Logic-Reset or
        left unreset
    * - not detected (aborted or undecided)
      - 0
@@ -739,26 +751,52 @@ faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable 
 
    * - Figure
      - Value
-   * - fault coverage, 298,241 of 327,036
-     - 91.20%
-   * - test coverage, 298,241 of 312,936
-     - 95.30%, against the specification's target of 98%
+   * - fault coverage, 318,061 of 344,524
+     - 92.32%
+   * - test coverage, 318,061 of 328,204
+     - 96.91%, against the specification's target of 98%
    * - scan patterns
-     - 5,016 and the chain test
+     - 5,066 and the chain test
    * - faults detected by at least 1, 3 and 5 scan patterns (fault simulation without dropping)
-     - 240,380, 214,010 and 200,594
+     - 259,900, 233,841 and 220,911
    * - defect level, Williams-Brown, with an assumed yield of 90%
-     - 9,234 ppm
+     - 8,060 ppm
 
-The test coverage misses the target by 2.7 points, and the cause is a design-for-test gap. The macro shadow
-alone costs 3.1 points and the TAP 1.6. Scan cannot observe the address, data and control logic in front of the
-12 macros, nor set the logic behind their outputs, so a test-mode bypass around each macro (its inputs folded
-onto its outputs while `test_mode` is 1) is needed in the RTL. That change would also move the layout of
-release 1.1, and it has not been made.
+The test coverage misses the target by 1.1 points. On release 1.1's netlist (run r17) it was 95.30%, with 9,704
+faults in the macro shadow. The fold of the macro pins (Macro observation) took the shadow to 5,108 faults and
+the coverage to 96.91%. What still counts against it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Faults
+     - Points
+     - What would close it
+   * - the TAP, held in Test-Logic-Reset and off the chains
+     - 5,035
+     - 1.5
+     - a graded TAP test (instruction and data register scans at `tdo`), or its data registers on the chains
+   * - tie cells on constant macro pins (unused DIN and BM of the read ports, A_DLY, B_DLY)
+     - 1,962
+     - 0.6
+     - none by scan: a tie's opposite value is seen only inside the macro
+   * - buffers and delay cells between a pin and no moved tap, most added by the repair rounds
+     - 2,042
+     - 0.6
+     - moving the taps again after the last repair round
+   * - the two-port read data registers' inputs
+     - 960
+     - 0.3
+     - a read-data bypass, which needs the macro clocked earlier to leave room for the multiplexer (+0.235 ns
+       of slack in r24)
+
+The TAP alone is enough to miss the target, so 98% needs a TAP test or a change to the TAP's scan as well as
+the rest.
 
 The defect level uses DL = 1 - Y^(1 - T) from "Defect Level Prediction and the DO-RE-ME Test Method"
 (Equation 1), with T the fault coverage. That article shows the relation to be optimistic near full coverage,
-and the multiple-detection profile is given for that reason: 200,594 faults (61% of all) are detected by five
+and the multiple-detection profile is given for that reason: 220,911 faults (64% of all) are detected by five
 or more patterns, which the article's section "Excitation and observation" relates to the detection of
 non-target defects. The yield of 90% is an assumption, not a figure of this process.
 
@@ -807,9 +845,9 @@ The chain test loads 0011 repeated, gives no capture pulse, and expects the same
 Test time
 ~~~~~~~~~
 
-With the unload overlapping the next load, a pattern costs 465 shift cycles and one capture cycle, and the last
-unload 465 more. The 5,017 patterns, the chain test included, take 5,018 x 465 + 5,017 = 2,338,387 cycles of
-50 ns, or 116.9 ms a part at 20 MHz.
+With the unload overlapping the next load, a pattern costs 475 shift cycles and one capture cycle, and the last
+unload 475 more. The 5,067 patterns of run r24, the chain test included, take 5,068 x 475 + 5,067 = 2,412,367
+cycles of 50 ns, or 120.6 ms a part at 20 MHz.
 
 Validation
 ~~~~~~~~~~
@@ -834,16 +872,28 @@ runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the f
      - Run
      - Result
    * - every pattern in Verilator, macro outputs and power-up state at 0, then at 1 and random
-     - `make pattern-sim` on r17's netlist and patterns
-     - PASS twice: 5,017 patterns, 35,786,557 bits a run (35,024,125 unload, 762,432 output), 0 mismatches,
-       148 s a run (15,800 cycles a second)
-   * - chain test and 119 random patterns in Icarus, macro outputs at X
+     - `make pattern-sim` on r24's netlist and patterns (`make scan-patterns`)
+     - PASS twice: 5,067 patterns, 37,653,045 bits a run, 0 mismatches, 134 s and 141 s
+   * - chain test and 599 random patterns in Icarus, macro outputs at X, in six parallel runs
      - the same
-     - PASS: 856,256 bits, 0 mismatches, 0 unknown at a compared bit
+     - PASS: 4,458,768 bits, 0 mismatches, 0 unknown at a compared bit, 1,833 to 2,123 s a run (23 cycles a
+       second); the whole target took 2,501 s on 6 cores
+   * - every pattern in Verilator, twice, and 120 patterns in Icarus
+     - `make pattern-sim` on r17's netlist and patterns (release 1.1)
+     - PASS: 35,786,557 bits a Verilator run and 856,256 in Icarus, 0 mismatches, 0 unknown
    * - faults injected at pins, small case
      - `make patsim-ci`
      - 202 faults (63 DS, 37 DC, 97 UT, 5 UR): every detected one fails a compare, no undetectable one does
    * - faults injected at pins, full size
+     - `make fault-injection` on r24's netlist and patterns (`make scan-patterns`)
+     - FAIL, one disagreement: 203 faults (73 DS, 27 DC, 55 UT, 5 UB, 5 UR, 19 AM, 19 AT). All 100 detected
+       ones fail a compare. AM fault `_45237_/A` stuck at 0 fails a compare in Verilator and only as an unknown
+       in Icarus. That pin is the `test_mode` side of a single-port read data multiplexer (`u_pt1`, bit 50), so
+       the fault passes A_DOUT to the register, and Verilator holds the macro outputs at 0 where the ATPG and
+       Icarus have X. The class AM allows a detection with known macro outputs, but the check counts it as a
+       disagreement. 9 of the DC faults (stopped clocks, SCE stuck at 0) fail in Icarus only on unknown bits.
+       3,728 s on 6 cores.
+   * - faults injected at pins, full size, release 1.1
      - `make fault-injection` on r17's netlist and patterns, 307 faults
      - PASS: 207 faults (72 DS, 28 DC, 47 UT, 4 UB, 5 UR, 34 AM, 17 AT), every detected one fails a compare and
        no other one does. 8 of the DC faults (a stopped clock, SCE stuck at 0) fail in Icarus only on unknown
@@ -865,7 +915,8 @@ or path-delay patterns. The chain test's faults (class DC) are credited by struc
 simulation through the shift; the injection check samples them. The 168 clock gate SCE faults among them assume
 that the gate's enable falls at some time during the chain test. RESET_B stuck at 1 behind the reset ports
 counts as tied, because the tester holds the resets released, and no pattern pulses a reset. The macros are not
-on the chains, and the logic around them is reached by scan only as far as the registers at their pins (class
-AM). The TAP's logic is exercised by the memory BIST sequence but not graded for faults. Memory BIST applies
+on the chains. Their input pins are observed through the fold, but the tie cells on constant pins, the buffers
+in front of pins that no moved tap reaches and the two-port read data registers' inputs stay in the shadow
+(class AM). The TAP's logic is exercised by the memory BIST sequence but not graded for faults. Memory BIST applies
 March C- at 120 MHz and detects the faults that March C- detects, with no retention test. The TAP has no
 boundary-scan register.

@@ -94,7 +94,7 @@ module sram_2p_512x32
   // Fold the macro's input pins onto scan cells
   // Added after the RTL freeze, because the stuck-at coverage report put the logic that only drives these pins
   // in the macro shadow. The register has no reader, so synthesis must keep it. The read data keeps no bypass,
-  // since a multiplexer there would take most of the two-port read path's 0.78 ns of wire budget.
+  // since a multiplexer there costs 0.2 to 0.35 ns at the slow corner, about all the read path's slack.
   assign pins = {a_men, a_request.wen, a_request.ren, a_request.addr, a_request.din, a_request.bm,
                  a_bist_men, a_bist.wen, a_bist.ren, a_bist.addr, a_bist.din, a_bist.bm,
                  b_men, b_request.wen, b_request.ren, b_request.addr, b_request.din, b_request.bm,

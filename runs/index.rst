@@ -127,7 +127,16 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 0 (routing and DRC); 1 antenna net in r19, 0 in r21 and r22
      - 969,990 (r19)
+   * - `r23 to r25 <r23_r25_macro_observation.rst>`_
+     - the macro fold in test mode; r23: release 1.1's RTL to the clock tree (shadow analysis), stopped; r24: the
+       fold from an empty build folder, signed off and recorded; r25: the record commit from an empty build folder
+     - 0.00 (worst slack +0.256, sign-off, slow corner)
+     - 0.00
+     - +0.055
+     - 0
+     - 0 (routing and DRC); 0 antenna nets
+     - 1,005,401 (r24)
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
-`signoff run signoff/galley_frc.toml --record` (run r17), and the sign-off check `record` compares every later
+`signoff run signoff/galley_frc.toml --record` (run r24), and the sign-off check `record` compares every later
 run with it.
