@@ -96,7 +96,7 @@ def macro_fanin(bench, inputs_path):
 
 
 RULES = """Rules
-  Classes are given in this order: DC, DS, AT, UT, UU, UB, UR, AM, ND.
+  Classes are given in this order: DC, DS, DT, UT, AT, UT, UU, UB, UR, AM, ND.
   DC: a chain rule of the model holds for the fault. Scan path: every pin of the buffers and inverters from
     scan_in through each flip-flop's Q, the next element's SCD or lockup D, to scan_out, both values. Clock: every
     pin of the cells that carry a chain flip-flop's clock from the port, clock gate CLK and GCLK pins and the
@@ -106,6 +106,9 @@ RULES = """Rules
     both values, RESET_B stuck at 0, GATE_N stuck at 1. Clock gate: SCE stuck at 0 where GATE is not held high in
     shift, because the gated clock then stops whenever GATE is low.
   DS: detected by a scan pattern in three-valued simulation, with macro outputs and unloaded state at X.
+  DT: in a cell of the fan-in of the flip-flops off the chains or of the outputs they reach, and detected at tdo
+    or tdo_en by the TAP test in three-valued sequential simulation, with the unreset state at X.
+  UT before AT: a pin of those cells that tie cells alone hold at the stuck value.
   AT: not detected, in a cell of the fan-in of the flip-flops off the chains or of the outputs they reach.
   U classes need quaigh's verdict in every part that holds the fault. UT: the pin sits at the stuck value in
     capture. UU: no path to an observed output. UB: every path is blocked by a constant side input. UR: the rest,
@@ -136,6 +139,8 @@ def main():
     parser.add_argument("--times")
     parser.add_argument("--faults")
     parser.add_argument("--report")
+    parser.add_argument("--tap-graded", help="grade of the TAP pin faults by the TAP test")
+    parser.add_argument("--tap-records", help="TAP blocks, for the test time")
     args = parser.parse_args()
 
     pins = read_pin_faults(os.path.join(args.model, "pin_faults.txt"))
@@ -168,6 +173,28 @@ def main():
                 checked[(gate, int(value))] = verdict
     with open(os.path.join(args.model, "collapsed.txt")) as handle:
         collapsed = int(handle.read().split()[1])
+    tap_graded = {}
+    tap_blocks = tap_cycles = 0
+    if bool(args.tap_graded) != bool(args.tap_records):
+        fail("--tap-graded and --tap-records go together")
+    if args.tap_graded:
+        with open(args.tap_graded) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                words = line.split()
+                if len(words) != 5:
+                    fail(f"{args.tap_graded}: unparsed line '{line.strip()}'")
+                tap_graded[(words[0], words[1], int(words[2]))] = (int(words[3]), words[4])
+        with open(args.tap_records) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0] == "tap_test":
+                    tap_blocks += 1
+                elif words and words[0] == "cycles":
+                    tap_cycles += int(words[1])
+        if not tap_blocks or not tap_graded:
+            fail(f"no TAP blocks in {args.tap_records} or no grade in {args.tap_graded}")
     mask, macro_names = macro_fanin(os.path.join(args.model, "model.bench"), os.path.join(args.model, "model_inputs.txt"))
 
     classes = collections.Counter()
@@ -197,7 +224,15 @@ def main():
             elif detections:
                 kind, cause = "DS", None
                 first_text = str(first + 1)
+            elif tap == "1" and tap_graded.get((instance, pin, value), (0, "-"))[0]:
+                kind, cause = "DT", None
+                detections, block = tap_graded[(instance, pin, value)]
+                first_text = "t" + block
+            elif tap == "1" and tie == str(value):
+                kind, cause = "UT", f"{short} {pin} at {value}, from a tie cell"
             elif tap == "1":
+                if args.tap_graded and (instance, pin, value) not in tap_graded:
+                    fail(f"the TAP test did not grade {instance}/{pin} stuck at {value}")
                 kind, cause = "AT", f"{unit} {short} {pin}"
             elif key in proved and capture_value == str(value):
                 kind = "UT"
@@ -219,9 +254,10 @@ def main():
                 kind, cause = "ND", f"{unit} {short} {pin}, masked by unloaded state at X"
             else:
                 kind, cause = "ND", f"{unit} {short} {pin}, " + ("equivalence check undecided" if verdict else "part not finished")
-            if kind not in ("DS", "DC"):
+            if kind not in ("DS", "DC", "DT"):
                 if kind == "AT":
-                    gap = "TAP logic, held in Test-Logic-Reset or left unreset"
+                    gap = ("TAP logic that the TAP test does not detect" if args.tap_graded
+                           else "TAP logic, held in Test-Logic-Reset or left unreset")
                 elif kind == "AM":
                     gap = "macro outputs that scan cannot control or observe through"
                 elif kind == "ND":
@@ -243,7 +279,10 @@ def main():
             if cause:
                 causes[kind][cause] += 1
             for level in (1, 3, 5):
-                multiple[level] += detections >= level
+                if kind == "DT":
+                    multiple[("tap", level)] += detections >= level
+                else:
+                    multiple[level] += detections >= level
             lines.append(f"{identifier} {instance} {pin} {value} {kind} {detections} {first_text}\n")
             identifier += 1
 
@@ -254,11 +293,13 @@ def main():
 
     # Figures
     total = identifier
-    detected = classes["DS"] + classes["DC"]
+    detected = classes["DS"] + classes["DC"] + classes["DT"]
     undetectable = sum(classes[k] for k in ("UT", "UU", "UB", "UR"))
     fault_coverage = 100.0 * detected / total
     test_coverage = 100.0 * detected / (total - undetectable)
     cycles = (args.patterns + 2) * args.shift_cycles + args.patterns + 1
+    if tap_blocks:
+        cycles += (tap_blocks - 1) * args.shift_cycles + tap_cycles
     seconds = cycles * args.period_ns * 1e-9
     defect_level = 1 - args.yield_assumed ** (1 - fault_coverage / 100)
     with open(args.times) as handle:
@@ -267,10 +308,12 @@ def main():
     def command(step):
         return commands.get(step, "(not recorded)")
 
-    names = {"DS": "detected by a scan pattern", "DC": "detected by the chain test", "UT": "undetectable, tied",
+    names = {"DS": "detected by a scan pattern", "DC": "detected by the chain test", "DT": "detected by the TAP test", "UT": "undetectable, tied",
              "UU": "undetectable, unused", "UB": "undetectable, blocked by constants",
              "UR": "undetectable, redundant", "AM": "untestable, macro shadow",
              "AT": "untestable, TAP held in Test-Logic-Reset", "ND": "not detected"}
+    if tap_blocks:
+        names["AT"] = "untestable, TAP logic that the TAP test does not detect"
     with open(args.report, "w") as out:
         out.write("Stuck-at ATPG report written by scripts/atpg/classify.py\n\n")
         out.write(f"Netlist: {command('netlist')}\n\n")
@@ -278,7 +321,7 @@ def main():
         out.write(f"Collapsed faults, equivalent faults of buffers, inverters, and/or gates and single-load nets merged: {collapsed}\n")
         out.write(f"  both from: {command('model')}\n\n")
         out.write("Classes, with the most frequent causes\n")
-        for kind in ("DS", "DC", "UT", "UU", "UB", "UR", "AM", "AT", "ND"):
+        for kind in ("DS", "DC", "DT", "UT", "UU", "UB", "UR", "AM", "AT", "ND"):
             out.write(f"  {kind} {classes[kind]:8d}  {names[kind]}\n")
             for cause, count in causes[kind].most_common(8):
                 out.write(f"        {count:8d}  {cause}\n")
@@ -286,15 +329,27 @@ def main():
         out.write(f"  DC from the chain rules of: {command('model')}\n")
         out.write(f"  U classes need a part verdict from: {command('quaigh')}\n")
         out.write(f"  and UR also needs: {command('check')}\n")
-        out.write(f"  quaigh's atpg found {wrong_proofs} faults undetectable that its equivalence checker then detected\n\n")
-        out.write(f"Fault coverage, (DS + DC) / all: {fault_coverage:.2f}%\n")
-        out.write(f"Test coverage, (DS + DC) / (all - UT - UU - UB - UR): {test_coverage:.2f}%, target {args.target:.0f}%\n")
+        out.write(f"  quaigh's atpg found {wrong_proofs} faults undetectable that its equivalence checker then detected\n")
+        if tap_blocks:
+            out.write(f"  DT from: {command('tap-test')}\n")
+        out.write("\n")
+        out.write(f"Fault coverage, (DS + DC + DT) / all: {fault_coverage:.2f}%\n")
+        out.write(f"Test coverage, (DS + DC + DT) / (all - UT - UU - UB - UR): {test_coverage:.2f}%, target {args.target:.0f}%\n")
         out.write(f"Scan patterns: {args.patterns}, and the chain test\n")
+        if tap_blocks:
+            out.write(f"TAP test: {tap_blocks} blocks of {tap_cycles} TAP cycles in all, each after a chain load\n")
         out.write(f"Test time at {1000 / args.period_ns:.0f} MHz: {cycles} cycles, {seconds * 1000:.2f} ms, "
                   f"(P + 1) x {args.shift_cycles} shift cycles + P capture cycles with P = {args.patterns + 1} patterns, "
-                  f"chain test included\n")
+                  f"chain test included")
+        if tap_blocks:
+            out.write(f", + (B - 1) x {args.shift_cycles} load cycles + {tap_cycles} TAP cycles with B = {tap_blocks} "
+                      f"TAP blocks, the first load overlapping the last unload")
+        out.write("\n")
         out.write(f"Faults detected by at least 1, 3 and 5 scan patterns: {multiple[1]}, {multiple[3]}, {multiple[5]}\n")
         out.write(f"  from: {command('grade')}\n")
+        if tap_blocks:
+            out.write(f"Faults detected by the TAP test in at least 1, 3 and 5 of its {tap_blocks} blocks: "
+                      f"{multiple[('tap', 1)]}, {multiple[('tap', 3)]}, {multiple[('tap', 5)]}\n")
         out.write(f"Defect level, Williams-Brown with the fault coverage and an assumed yield of {args.yield_assumed}: "
                   f"{defect_level * 1e6:.0f} ppm\n\n")
         if test_coverage < args.target:

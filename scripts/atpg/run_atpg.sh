@@ -6,7 +6,8 @@ cd "$(dirname "$0")/../.."
 
 # Read the arguments
 # The design's ports come from the environment: ATPG_CHAIN_COUNT, ATPG_CLOCKS, ATPG_CONSTANTS (PORT=VALUE ...),
-# ATPG_SCAN_ENABLE, ATPG_SCAN_IN, ATPG_SCAN_OUT.
+# ATPG_SCAN_ENABLE, ATPG_SCAN_IN, ATPG_SCAN_OUT, and for the TAP test ATPG_TAP (its six ports, empty for no TAP
+# test), ATPG_TAP_DONE and ATPG_TAP_ACKNOWLEDGE (the TAP pins that take the BIST done flag and start acknowledge).
 netlist=${1:?netlist}
 report=${2:?chain report}
 out=${3:?output folder}
@@ -20,6 +21,9 @@ constants=${ATPG_CONSTANTS:-test_mode=1 core_rst_n=1 ring_rst_n=1 trst_n=0 tck=0
 scan_enable=${ATPG_SCAN_ENABLE:-scan_en}
 scan_in=${ATPG_SCAN_IN:-scan_in}
 scan_out=${ATPG_SCAN_OUT:-scan_out}
+tap=${ATPG_TAP-tck tms tdi trst_n tdo tdo_en}
+tap_done=${ATPG_TAP_DONE:-u_tap.u_done_sync.stage*/D}
+tap_acknowledge=${ATPG_TAP_ACKNOWLEDGE:-u_tap.u_acknowledge_sync.stage*/D}
 python=${PYTHON:-python3}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 cell_liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -38,8 +42,8 @@ done
 for file in "$netlist" "$report" "$cell_liberty" $macro_liberty; do
   [ -f "$file" ] || fail "no file $file"
 done
-rm -rf "$out/bin" "$out/model" "$out/parts" "$out/merge" "$out/grade"
-mkdir -p "$out/bin" "$out/model" "$out/parts" "$out/merge" "$out/grade" || fail "cannot make $out"
+rm -rf "$out/bin" "$out/model" "$out/parts" "$out/merge" "$out/grade" "$out/tap"
+mkdir -p "$out/bin" "$out/model" "$out/parts" "$out/merge" "$out/grade" "$out/tap" || fail "cannot make $out"
 : > "$out/times.txt"
 : > "$out/commands.txt"
 echo "netlist: $netlist $(sha256sum "$netlist" | cut -d' ' -f1), chains from $report" >> "$out/commands.txt"
@@ -119,16 +123,29 @@ step shadow "$sim" "$model/model.bench" "$out/merge/all.patterns" --faults "$out
 patterns=$(grep -c '^[0-9]' "$out/merge/final.patterns")
 design=$(awk '$1 == "module" { sub(/\(.*/, "", $2); print $2; exit }' "$netlist")
 step simulate "$quaigh" simulate "$model/model.bench" -i "$out/merge/final.patterns" -o "$out/grade/quaigh_responses.txt"
+
+# Generate the TAP test and grade the TAP's pin faults by sequential simulation
+tap_args=()
+classify_tap_args=()
+if [ -n "$tap" ]; then
+  step tap-test "$python" scripts/atpg/tap_test.py --cells "$out/cell_gates.txt" --netlist "$netlist" --chains "$report" \
+    --chain-count "$chain_count" --pin-faults "$model/pin_faults.txt" "${constant_args[@]}" "${clock_args[@]}" \
+    --scan-enable "$scan_enable" --scan-in "$scan_in" --tap "$tap" --done "$tap_done" --acknowledge "$tap_acknowledge" \
+    --seed "$seed" --records "$out/tap/records.txt" --result "$out/tap/result.txt"
+  tap_args=(--tap "$tap" --tap-records "$out/tap/records.txt")
+  classify_tap_args=(--tap-graded "$out/tap/result.txt" --tap-records "$out/tap/records.txt")
+fi
 step patterns "$python" scripts/atpg/write_patterns.py --netlist "$netlist" --design "$design" \
   --quaigh-responses "$out/grade/quaigh_responses.txt" \
   --inputs "$model/model_inputs.txt" --outputs "$model/model_outputs.txt" --patterns "$out/merge/final.patterns" \
   --responses "$out/grade/responses.txt" --chain-count "$chain_count" "${clock_args[@]}" --scan-enable "$scan_enable" \
-  --scan-in "$scan_in" --scan-out "$scan_out" "${constant_args[@]}" --output "$out/patterns.txt"
+  --scan-in "$scan_in" --scan-out "$scan_out" "${constant_args[@]}" "${tap_args[@]}" --output "$out/patterns.txt"
 
 # Classify and report
 shift_cycles=$(awk '$1 == "chain" && NF == 5 && $3 > longest { longest = $3 } END { print longest + 0 }' "$out/patterns.txt")
 printf "%-14s %8d s\n" "all" "$(( $(date +%s) - start_all ))" >> "$out/times.txt"
 step classify "$python" scripts/atpg/classify.py --model "$model" --parts "$out/parts" --checked "$out/merge/checked.txt" \
   --graded "$out/grade/final.result" --shadow "$out/grade/shadow.result" --patterns "$patterns" --shift-cycles "$shift_cycles" \
-  --commands "$out/commands.txt" --times "$out/times.txt" --faults "$out/faults.txt" --report "$out/atpg_report.txt"
+  --commands "$out/commands.txt" --times "$out/times.txt" --faults "$out/faults.txt" --report "$out/atpg_report.txt" \
+  "${classify_tap_args[@]}"
 echo "atpg: done in $(( $(date +%s) - start_all )) s, report in $out/atpg_report.txt"

@@ -19,12 +19,14 @@ def main():
     parser.add_argument("--chains", type=int, default=2)
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--off-chain", default=None, help="prefix of the flip-flops that stay off the chains")
     parser.add_argument("--output", required=True, help="scan netlist")
     parser.add_argument("--report", required=True, help="chain report")
     args = parser.parse_args()
 
     netlist = read_netlist(args.netlist)
-    flops = sorted(name for master, name, connections in netlist.instances if master == "sg13g2_dfrbpq_1")
+    flops = sorted(name for master, name, connections in netlist.instances if master == "sg13g2_dfrbpq_1"
+                   and not (args.off_chain and name.startswith(args.off_chain)))
     if len(flops) < 2 * args.chains:
         sys.exit(f"small-case: FAIL only {len(flops)} flip-flops in {args.netlist}")
     if netlist.directions.get(args.scan_enable) != "input":

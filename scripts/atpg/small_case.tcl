@@ -3,11 +3,12 @@ yosys -import
 
 set out $::env(SMALL_CASE_OUT)
 set lib $::env(SMALL_CASE_LIB)
-set top header_parser
+set top [expr {[info exists ::env(SMALL_CASE_TOP)] ? $::env(SMALL_CASE_TOP) : "header_parser"}]
+set sources [expr {[info exists ::env(SMALL_CASE_SOURCES)] ? $::env(SMALL_CASE_SOURCES) : "rtl/header_parser.sv"}]
 
 # Read the cells as black boxes and the unit with its package
 read_liberty -lib $lib
-read_slang -D SYNTHESIS --ignore-assertions --top $top rtl/galley_pkg.sv rtl/clock_gate.sv rtl/header_parser.sv
+read_slang -D SYNTHESIS --ignore-assertions --top $top rtl/galley_pkg.sv rtl/clock_gate.sv {*}$sources
 hierarchy -check -top $top
 
 # Map to gates, naming each flip-flop after its register

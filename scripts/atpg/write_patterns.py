@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--scan-out", required=True)
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--quaigh-responses", help="the same patterns simulated by quaigh, to compare where known")
+    parser.add_argument("--tap", help="the TAP's clock, mode, data in, reset, data out and data out enable ports")
+    parser.add_argument("--tap-records", help="TAP blocks to append after the scan patterns")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -99,9 +101,25 @@ def main():
     with open(args.netlist, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
 
+    # TAP blocks, checked against the chains and inputs
+    tap_lines = []
+    if bool(args.tap) != bool(args.tap_records):
+        fail("--tap and --tap-records go together")
+    if args.tap_records:
+        with open(args.tap_records) as handle:
+            tap_lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+        for line in tap_lines:
+            words = line.split()
+            if words[0] == "load" and len(words[2]) != lengths[int(words[1])]:
+                fail(f"TAP block load of chain {words[1]} has {len(words[2])} bits, the chain {lengths[int(words[1])]}")
+            if words[0] == "force" and len(words[1]) != len(force):
+                fail(f"TAP block force has {len(words[1])} bits, the inputs {len(force)}")
+        if not any(line.startswith("tap_test ") for line in tap_lines):
+            fail(f"{args.tap_records} holds no TAP block")
+
     with open(args.output, "w") as out:
         out.write("# Stuck-at scan patterns written by scripts/atpg/write_patterns.py\n")
-        out.write("format galley_frc-scan-patterns 1\n")
+        out.write(f"format galley_frc-scan-patterns {2 if tap_lines else 1}\n")
         out.write(f"design {args.design}\n")
         out.write(f"netlist {args.netlist} {digest}\n")
         out.write("period_ns 50\n")
@@ -115,6 +133,8 @@ def main():
             out.write(f"chain {chain} {lengths[chain]} {args.scan_in}[{chain}] {args.scan_out}[{chain}]\n")
         out.write(f"inputs {len(force)} {' '.join(bit for column, bit in force)}\n")
         out.write(f"outputs {len(measure)} {' '.join(bit for column, bit in measure)}\n")
+        if tap_lines:
+            out.write(f"tap {args.tap}\n")
 
         # The chain test shifts 0011 through every chain
         out.write("pattern 0 chain_test\n")
@@ -139,7 +159,10 @@ def main():
                                for index in range(lengths[chain]))
                 out.write(f"unload {chain} {text}\n")
             out.write("end\n")
-    print(f"write-patterns: {len(patterns)} scan patterns and the chain test, {len(force)} inputs, "
+        for line in tap_lines:
+            out.write(line + "\n")
+    blocks = sum(1 for line in tap_lines if line.startswith("tap_test "))
+    print(f"write-patterns: {len(patterns)} scan patterns, the chain test and {blocks} TAP blocks, {len(force)} inputs, "
           f"{len(measure)} outputs, written to {args.output}", flush=True)
 
 
