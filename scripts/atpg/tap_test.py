@@ -45,6 +45,9 @@ class Sequence:
         self.moves = collections.Counter()
 
     def clock(self, tms, tdi=None, trst=1):
+        if not trst or (self.trst and not self.trst[-1]):
+            if not tms:
+                fail("tms must be high while trst_n is low and when it is released")
         self.tms.append(tms)
         self.tdi.append(self.generator.randrange(2) if tdi is None else tdi)
         self.trst.append(trst)
@@ -172,13 +175,13 @@ def block_program(sequence, number, data_bits):
     # Reset in the middle of a results shift, then the start left pending across a reset
     sequence.instruction(0b1001)
     sequence.scan_open("dr", sequence.random_bits(data_bits // 3))
-    sequence.clock(0, trst=0)
-    sequence.walk(0)
+    sequence.clock(1, trst=0)
+    sequence.walk(1, 0)
     sequence.scan("dr", sequence.random_bits(34))
     sequence.instruction(0b1000)
     sequence.scan("dr", sequence.random_bits(4) + [1, 0])
-    sequence.clock(0, trst=0)
-    sequence.walk(0, 0)
+    sequence.clock(1, trst=0)
+    sequence.walk(1, 0)
     sequence.instruction(0b1000)
     sequence.scan("dr", sequence.random_bits(6))
 
