@@ -19,6 +19,14 @@ module scan_patterns_tb;
   wire [CHAINS-1:0] scan_result;
   wire [OUTPUT_BITS-1:0] strobe;
 
+  // TAP side, driven only inside a TAP block
+  reg tap_active = 1'b0;
+  reg tap_tck = 1'b0;
+  reg tap_tms = 1'b1;
+  reg tap_tdi = 1'b0;
+  reg tap_trst_n = 1'b0;
+  wire [1:0] tap_result;
+
   `include "scan_patterns_harness.vh"
 
   // Stimulus and results
@@ -43,6 +51,13 @@ module scan_patterns_tb;
   integer unknowns = 0;
   integer first_mismatch = -1;
   integer first_unknown = -1;
+  integer tap_block = -1;
+  integer tap_cycles = 0;
+  integer tap_cycle = 0;
+  integer tap_blocks = 0;
+  integer tap_bits = 0;
+  integer first_tap_mismatch = -1;
+  integer first_tap_unknown = -1;
   integer fault = -1;
   reg stop_on_fail = 1'b0;
   reg done = 1'b0;
@@ -51,6 +66,9 @@ module scan_patterns_tb;
   reg [INPUT_BITS-1:0] force_value;
   reg [OUTPUT_BITS-1:0] measure;
   reg [OUTPUT_BITS-1:0] measure_care;
+  reg [2:0] tap_drive;
+  reg [1:0] tap_expected;
+  reg [1:0] tap_care;
 
   task failure;
     input [8*8-1:0] what;
@@ -63,17 +81,24 @@ module scan_patterns_tb;
     begin
       if (got !== 1'b0 && got !== 1'b1) begin
         unknowns = unknowns + 1;
-        if (first_unknown < 0)
+        if (place == "tap" && first_tap_unknown < 0)
+          first_tap_unknown = pattern;
+        else if (place != "tap" && first_unknown < 0)
           first_unknown = pattern;
       end else begin
         mismatches = mismatches + 1;
-        if (first_mismatch < 0)
+        if (place == "tap" && first_tap_mismatch < 0)
+          first_tap_mismatch = pattern;
+        else if (place != "tap" && first_mismatch < 0)
           first_mismatch = pattern;
       end
       if (mismatches + unknowns <= PRINT_LIMIT) begin
         if (place == "chain")
           $display("scan-patterns: %0s pattern %0d chain %0d index %0d expected %b got %b",
                    what, pattern, position, index, want, got);
+        else if (place == "tap")
+          $display("scan-patterns: %0s TAP block %0d cycle %0d %0s expected %b got %b",
+                   what, pattern, position, index == 0 ? "tdo" : "tdo_en", want, got);
         else
           $display("scan-patterns: %0s pattern %0d output %0d expected %b got %b",
                    what, pattern, position, want, got);
@@ -86,9 +111,10 @@ module scan_patterns_tb;
 
   task finish_run;
     begin
-      $display("scan-patterns: %0s %0d patterns, %0d bits compared (%0d unload, %0d output), %0d mismatches, %0d unknown, first mismatch in pattern %0d, first unknown in pattern %0d",
+      $display("scan-patterns: %0s %0d patterns, %0d bits compared (%0d unload, %0d output), %0d TAP blocks, %0d TAP bits compared, %0d mismatches, %0d unknown, first mismatch in pattern %0d TAP block %0d, first unknown in pattern %0d TAP block %0d",
                (mismatches + unknowns == 0) ? "PASS" : "FAIL", patterns, shift_bits + output_bits, shift_bits,
-               output_bits, mismatches, unknowns, first_mismatch, first_unknown);
+               output_bits, tap_blocks, tap_bits, mismatches, unknowns, first_mismatch, first_tap_mismatch,
+               first_unknown, first_tap_unknown);
       $fflush;
       if (record != 0)
         $fclose(record);
@@ -138,6 +164,41 @@ module scan_patterns_tb;
       tester_clk = 1'b1;
       #(PERIOD_PS - PERIOD_PS / 2);
       tester_clk = 1'b0;
+    end
+  endtask
+
+  // Run one TAP cycle and compare tdo and tdo_en
+  // The inputs change at the start of the period, 10 ns after the previous falling edge of tck at the 50 ns
+  // period, as the port budgets allow. tck rises at 1/4 and falls at 4/5, and the strobe at 9/10 sees what the
+  // falling edge drove, which a tester samples at the next rising edge.
+  task tap_clock;
+    integer c;
+    begin
+      tap_tms = tap_drive[0];
+      tap_tdi = tap_drive[1];
+      tap_trst_n = tap_drive[2];
+      #(PERIOD_PS / 4);
+      tap_tck = 1'b1;
+      #(PERIOD_PS * 4 / 5 - PERIOD_PS / 4);
+      tap_tck = 1'b0;
+      #(PERIOD_PS * 9 / 10 - PERIOD_PS * 4 / 5);
+      if (record != 0)
+        $fdisplay(record, "t %0d %0d %b", tap_block, tap_cycle, tap_result);
+      if (((tap_result ^ tap_expected) & tap_care) !== 2'b00) begin
+        for (c = 0; c < 2; c = c + 1)
+          if (tap_care[c] && tap_result[c] !== tap_expected[c])
+            failure(tap_result[c] === 1'bx || tap_result[c] === 1'bz ? "UNKNOWN" : "MISMATCH",
+                    tap_block, "tap", tap_cycle, c, tap_expected[c], tap_result[c]);
+      end
+      tap_bits = tap_bits + tap_care[0] + tap_care[1];
+      #(PERIOD_PS - PERIOD_PS * 9 / 10);
+    end
+  endtask
+
+  task check_tap_end;
+    begin
+      if (tap_active && tap_cycle != tap_cycles)
+        stop("TAP block ended after the wrong number of cycles");
     end
   endtask
 
@@ -206,6 +267,9 @@ module scan_patterns_tb;
               $fflush;
             end
           end
+          // tck is at 0 here, so the TAP falls back to Test-Logic-Reset under the held constants
+          check_tap_end;
+          tap_active = 1'b0;
           scan_enable = 1'b1;
           force_bits = {INPUT_BITS{1'b0}};
           cycle = 0;
@@ -235,7 +299,44 @@ module scan_patterns_tb;
           care = {CHAINS{1'b0}};
         end
 
-        0: finish_run;
+        // Start a TAP block: clocks stopped, scan enable low, the block's forced inputs
+        6: begin
+          status = $fscanf(stimulus, "%d %d %h", tap_block, tap_cycles, force_value);
+          if (status != 3)
+            stop("unreadable TAP block record");
+          if (!TAP_WIRED)
+            stop("TAP block in the stimulus, but the harness wires no TAP");
+          tap_blocks = tap_blocks + 1;
+          if (tap_blocks == 1 || tap_blocks % REPORT_EVERY == 0) begin
+            $display("scan-patterns: TAP block %0d, %0d cycles, %0d TAP bits compared so far, %0d mismatches, %0d unknown",
+                     tap_block, tap_cycles, tap_bits, mismatches, unknowns);
+            $fflush;
+          end
+          scan_enable = 1'b0;
+          scan_data = {CHAINS{1'b0}};
+          expected = {CHAINS{1'b0}};
+          care = {CHAINS{1'b0}};
+          force_bits = force_value;
+          tap_tck = 1'b0;
+          tap_active = 1'b1;
+          tap_cycle = 0;
+        end
+
+        // One TAP cycle
+        7: begin
+          status = $fscanf(stimulus, "%h %h %h", tap_drive, tap_expected, tap_care);
+          if (status != 3)
+            stop("unreadable TAP cycle record");
+          if (!tap_active)
+            stop("TAP cycle outside a TAP block");
+          tap_clock;
+          tap_cycle = tap_cycle + 1;
+        end
+
+        0: begin
+          check_tap_end;
+          finish_run;
+        end
         default: stop("unknown stimulus record");
       endcase
     end

@@ -107,7 +107,9 @@ RULES = """Rules
     shift, because the gated clock then stops whenever GATE is low.
   DS: detected by a scan pattern in three-valued simulation, with macro outputs and unloaded state at X.
   DT: in a cell of the fan-in of the flip-flops off the chains or of the outputs they reach, and detected at tdo
-    or tdo_en by the TAP test in three-valued sequential simulation, with the unreset state at X.
+    or tdo_en by the TAP test in three-valued sequential simulation, with the unreset state at X. A fault seen
+    only as X, whose machine never clocks an unreset flip-flop, is simulated again for each power-up value of
+    that flip-flop, and counts only if both are detected.
   UT before AT: a pin of those cells that tie cells alone hold at the stuck value.
   AT: not detected, in a cell of the fan-in of the flip-flops off the chains or of the outputs they reach.
   U classes need quaigh's verdict in every part that holds the fault. UT: the pin sits at the stuck value in
@@ -183,9 +185,9 @@ def main():
                 if line.startswith("#") or not line.strip():
                     continue
                 words = line.split()
-                if len(words) != 5:
+                if len(words) != 6:
                     fail(f"{args.tap_graded}: unparsed line '{line.strip()}'")
-                tap_graded[(words[0], words[1], int(words[2]))] = (int(words[3]), words[4])
+                tap_graded[(words[0], words[1], int(words[2]))] = (int(words[3]), words[4], words[5])
         with open(args.tap_records) as handle:
             for line in handle:
                 words = line.split()
@@ -224,9 +226,11 @@ def main():
             elif detections:
                 kind, cause = "DS", None
                 first_text = str(first + 1)
-            elif tap == "1" and tap_graded.get((instance, pin, value), (0, "-"))[0]:
-                kind, cause = "DT", None
-                detections, block = tap_graded[(instance, pin, value)]
+            elif tap == "1" and tap_graded.get((instance, pin, value), (0, "-", "-"))[0]:
+                detections, block, proof = tap_graded[(instance, pin, value)]
+                kind = "DT"
+                cause = "on both power-up values of a stopped flip-flop" if proof.startswith("split:") else \
+                    "in three-valued simulation"
                 first_text = "t" + block
             elif tap == "1" and tie == str(value):
                 kind, cause = "UT", f"{short} {pin} at {value}, from a tie cell"

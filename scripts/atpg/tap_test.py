@@ -268,11 +268,8 @@ def build_model(args):
     return cells, netlist, find, instances, drivers, tap_cells, faults, chain_position
 
 
-def generate_code(args, instances, drivers, find, tap_cells, faults, chain_position, width):
+def generate_code(args, instances, drivers, find, tap_cells, fault_bit, chain_position, width):
     everything = (1 << width) - 1
-    fault_bit = {}
-    for index, (name, pin, value) in enumerate(faults):
-        fault_bit[(name, pin, value)] = 1 << (index + 1)
 
     net_names = {}
     sources = {}
@@ -432,6 +429,7 @@ def generate_code(args, instances, drivers, find, tap_cells, faults, chain_posit
                             f"({variable}[0] & L[{index}][0]), ({clock}[1] & {variable}[1]) | "
                             f"({clock}[0] & L[{index}][1]) | ({variable}[1] & L[{index}][1]))")
                 body.append(f"L[{index}] = latched")
+                body.append(f"T[{index}] |= {clock}[1]")
         if cell.kind == "latch":
             index = latch_of[name]
             enable, data, keep = local["enable"], local["data"], local["keep"]
@@ -462,7 +460,7 @@ def generate_code(args, instances, drivers, find, tap_cells, faults, chain_posit
     # Flip-flops are evaluated last, so move their output lines to the front
     front = [line for line in body if "S[" in line.split("=", 1)[1] and line.split()[0].startswith("n")]
     rest = [line for line in body if line not in front]
-    code = ["def evaluate(I, S, L, K):"]
+    code = ["def evaluate(I, S, L, K, T):"]
     for net, origin in sources.items():
         if origin[0] in ("port", "load", "x", "const"):
             code.append(f"    {net_variable(net)} = I[{net_names[net]}]")
@@ -478,7 +476,8 @@ def generate_code(args, instances, drivers, find, tap_cells, faults, chain_posit
             fail(f"port {args.ports[role]} is not driven by a TAP cell")
         observed[role] = net_variable(net)
     code.append(f"    return F, {observed['tdo']}, {observed['tdo_en']}")
-    return "\n".join(code) + "\n", constants, sources, net_names, flops, latch_count, boundary
+    latch_names = sorted(latch_of, key=latch_of.get)
+    return "\n".join(code) + "\n", constants, sources, net_names, flops, latch_names, boundary
 
 
 def main():
@@ -514,109 +513,17 @@ def main():
         wanted = "output" if role.startswith("tdo") else "input"
         if netlist.directions.get(port) != wanted:
             fail(f"{port} is not an {wanted} port of {netlist.module}")
-    width = len(faults) + 1
-    everything = (1 << width) - 1
     say(f"{len(tap_cells)} TAP cells, {len(faults)} pin faults, {len(chain_position)} chain flip-flops")
-    code, constants, sources, net_names, flops, latch_count, boundary = generate_code(
-        args, instances, drivers, find, tap_cells, faults, chain_position, width)
-    namespace = {}
-    exec(compile(code, "tap_network", "exec"), namespace)
-    evaluate = namespace["evaluate"]
-    say(f"network of {code.count(chr(10))} lines, {len(flops)} flip-flops, {latch_count} latches and clock gates, "
-        f"inputs: " + ", ".join(f"{count} from {kind}" for kind, count in sorted(boundary.items())))
-    flop_edges = [instances[name][1].edge for name in flops]
 
-    # Input values
-    ONE, ZERO, UNKNOWN = (everything, 0), (0, everything), (0, 0)
+    # Ports held through the blocks
     constants_given = {}
     for item in args.constant:
         port, value = item.split("=")
         for bit in port_bits(netlist, port):
             constants_given[bit] = int(value)
-    force_bits = [bit for port in netlist.ports if netlist.directions[port] == "input"
-                  for bit in port_bits(netlist, port)]
-    held = set(args.clock) | {args.scan_enable} | set(constants_given)
-    held |= set(port_bits(netlist, args.scan_in))
-    force_order = [bit for bit in force_bits if bit not in held]
-    inputs = [UNKNOWN] * len(net_names)
-    load_nets = collections.defaultdict(list)
-    port_nets = collections.defaultdict(list)
-    for net, origin in sources.items():
-        index = net_names[net]
-        if origin[0] == "const":
-            inputs[index] = ONE if origin[1] == "1" else ZERO if origin[1] == "0" else UNKNOWN
-        elif origin[0] == "load":
-            load_nets[origin[1]].append((index, origin[2]))
-        elif origin[0] == "port":
-            port_nets[origin[1]].append(index)
-    def set_port(port, value):
-        for index in port_nets.get(port, []):
-            inputs[index] = ONE if value == 1 else ZERO if value == 0 else UNKNOWN
-
-    for port, value in constants_given.items():
-        set_port(port, value)
-    for port in args.clock:
-        set_port(port, 0)
-    for port in force_order:
-        set_port(port, 0)
-
-    state = [UNKNOWN] * len(flops)
-    latches = [UNKNOWN] * latch_count
-    previous = None
-
-    # Settle the network, clock the flip-flops whose clock pin rose, apply the clears, and settle again
-    def step():
-        nonlocal previous
-        pins, tdo, tdo_en = evaluate(inputs, state, latches, constants)
-        updated = False
-        if previous is not None:
-            for index in range(len(flops)):
-                was, now = previous[3 * index], pins[3 * index]
-                if flop_edges[index] == "fall":
-                    was, now = (was[1], was[0]), (now[1], now[0])
-                sure = was[1] & now[0]
-                maybe = (everything ^ was[0]) & (everything ^ now[1])
-                if not maybe:
-                    continue
-                data = previous[3 * index + 1]
-                old = state[index]
-                unsure = maybe & ~sure
-                still = everything ^ maybe
-                state[index] = ((sure & data[0]) | (still & old[0]) | (unsure & data[0] & old[0]),
-                                (sure & data[1]) | (still & old[1]) | (unsure & data[1] & old[1]))
-                updated = True
-        if updated:
-            pins, tdo, tdo_en = evaluate(inputs, state, latches, constants)
-        for _ in range(4):
-            changed = False
-            for index in range(len(flops)):
-                keep = pins[3 * index + 2]
-                old = state[index]
-                new = (old[0] & keep[0], old[1] | keep[1])
-                if new != old:
-                    state[index] = new
-                    changed = True
-            if not changed:
-                break
-            pins, tdo, tdo_en = evaluate(inputs, state, latches, constants)
-        else:
-            fail("the clears did not settle")
-        previous = pins
-        return tdo, tdo_en
-
-    # Scan-load phase: the scan constants hold the TAP in reset, and the chains take the block's load
-    def load(values):
-        set_port(args.scan_enable, 1)
-        set_port(args.ports["tdi"], 0)
-        for port, value in constants_given.items():
-            set_port(port, value)
-        for position, nets in load_nets.items():
-            value = values[position]
-            for index, inverted in nets:
-                inputs[index] = (ONE if value ^ inverted else ZERO)
-        step()
-        set_port(args.scan_enable, 0)
-        step()
+    held = set(args.clock) | {args.scan_enable} | set(constants_given) | set(port_bits(netlist, args.scan_in))
+    force_order = [bit for port in netlist.ports if netlist.directions[port] == "input"
+                   for bit in port_bits(netlist, port) if bit not in held]
 
     # Chain flip-flops that set the done flag and the acknowledge, through buffers and inverters
     def control_flop(reference):
@@ -648,13 +555,8 @@ def main():
     schedule = [("random", 1, 0), ("complement", 1, 0), ("random", 0, 0), ("random", 1, 1), ("complement", 1, 0),
                 ("random", 0, 1)]
     generator = random.Random(args.seed)
-    detected = 0
-    detections = [0] * width
-    first_block = {}
-    records = []
-    chain_lengths = collections.Counter(chain for chain, _ in chain_position.values())
+    blocks = []
     moves = collections.Counter()
-    idcode_seen = 0
     values = {}
     for block, (fill, done, acknowledge) in enumerate(schedule, 1):
         if fill == "random":
@@ -663,81 +565,297 @@ def main():
             values = {position: 1 - value for position, value in values.items()}
         values[done_flop] = done ^ done_inverted
         values[acknowledge_flop] = acknowledge ^ acknowledge_inverted
-        load(values)
         sequence = Sequence(generator)
         block_program(sequence, block, args.data_bits)
         moves.update(sequence.moves)
-        tdo_text = []
-        tdo_en_text = []
-        seen = 0
-        tdo_good = []
-        for cycle in range(len(sequence.tms)):
-            set_port(args.ports["tms"], sequence.tms[cycle])
-            set_port(args.ports["tdi"], sequence.tdi[cycle])
-            set_port(args.ports["trst_n"], sequence.trst[cycle])
-            step()
-            set_port(args.ports["tck"], 1)
-            step()
-            set_port(args.ports["tck"], 0)
-            tdo, tdo_en = step()
-            for value, text in ((tdo, tdo_text), (tdo_en, tdo_en_text)):
-                if value[0] & 1:
-                    text.append("1")
-                    seen |= value[1] & ~1
-                elif value[1] & 1:
-                    text.append("0")
-                    seen |= value[0] & ~1
-                else:
-                    text.append("X")
-            tdo_good.append(tdo_text[-1])
-        new = seen & ~detected
-        detected |= seen
-        bits = seen
-        while bits:
-            low = bits & -bits
-            position = low.bit_length() - 1
-            detections[position] += 1
-            if low & new:
-                first_block[position] = block
-            bits ^= low
-        if "".join(tdo_good).find(format(int(args.idcode, 16), "032b")[::-1]) < 0:
-            fail(f"block {block}: IDCODE {args.idcode} never shifts out at {args.ports['tdo']}")
-        idcode_seen += 1
+        blocks.append((dict(values), sequence))
+    missing = [(state_name, tms) for state_name in MOVES for tms in (0, 1) if (state_name, tms) not in moves]
+    say(f"controller moves taken: {32 - len(missing)} of 32"
+        + (", missing " + " ".join(f"{s}/{t}" for s, t in missing) if missing else ""))
 
-        # Records of the block
+    # Simulate the blocks with one machine a bit: bit 0 is the good machine, each other bit a fault
+    def simulate(machines, splits, label):
+        width = len(machines) + 1
+        everything = (1 << width) - 1
+        fault_bit = collections.defaultdict(int)
+        for index, key in enumerate(machines):
+            fault_bit[key] |= 1 << (index + 1)
+        code, constants, sources, net_names, flops, latch_names, boundary = generate_code(
+            args, instances, drivers, find, tap_cells, fault_bit, chain_position, width)
+        latch_count = len(latch_names)
+        namespace = {}
+        exec(compile(code, "tap_network", "exec"), namespace)
+        evaluate = namespace["evaluate"]
+        if label == "grade":
+            say(f"network of {code.count(chr(10))} lines, {len(flops)} flip-flops, {latch_count} latches and clock "
+                f"gates, inputs: " + ", ".join(f"{count} from {kind}" for kind, count in sorted(boundary.items())))
+        flop_edges = [instances[name][1].edge for name in flops]
+
+        # Input values
+        ONE, ZERO, UNKNOWN = (everything, 0), (0, everything), (0, 0)
+        inputs = [UNKNOWN] * len(net_names)
+        load_nets = collections.defaultdict(list)
+        port_nets = collections.defaultdict(list)
+        for net, origin in sources.items():
+            index = net_names[net]
+            if origin[0] == "const":
+                inputs[index] = ONE if origin[1] == "1" else ZERO if origin[1] == "0" else UNKNOWN
+            elif origin[0] == "load":
+                load_nets[origin[1]].append((index, origin[2]))
+            elif origin[0] == "port":
+                port_nets[origin[1]].append(index)
+
+        def set_port(port, value):
+            for index in port_nets.get(port, []):
+                inputs[index] = ONE if value == 1 else ZERO if value == 0 else UNKNOWN
+
+        for port, value in constants_given.items():
+            set_port(port, value)
+        for port in args.clock:
+            set_port(port, 0)
+        for port in force_order:
+            set_port(port, 0)
+
+        # Power-up state, with the split flip-flops and latches set in their machines
+        state = [UNKNOWN] * len(flops)
+        latches = [UNKNOWN] * latch_count
+        for bit, items in splits.items():
+            for kind, name, value in items:
+                store, index = (state, flops.index(name)) if kind == "flop" else (latches, latch_names.index(name))
+                one, zero = store[index]
+                store[index] = (one | (1 << bit), zero) if value else (one, zero | (1 << bit))
+        transparent = [0] * latch_count
+        clocked = [0] * len(flops)
+        previous = None
+
+        # Settle the network, clock the flip-flops whose clock pin rose, apply the clears, and settle again
+        def step():
+            nonlocal previous
+            pins, tdo, tdo_en = evaluate(inputs, state, latches, constants, transparent)
+            updated = False
+            if previous is not None:
+                for index in range(len(flops)):
+                    was, now = previous[3 * index], pins[3 * index]
+                    if flop_edges[index] == "fall":
+                        was, now = (was[1], was[0]), (now[1], now[0])
+                    sure = was[1] & now[0]
+                    maybe = (everything ^ was[0]) & (everything ^ now[1])
+                    if not maybe:
+                        continue
+                    clocked[index] |= sure
+                    data = previous[3 * index + 1]
+                    old = state[index]
+                    unsure = maybe & ~sure
+                    still = everything ^ maybe
+                    state[index] = ((sure & data[0]) | (still & old[0]) | (unsure & data[0] & old[0]),
+                                    (sure & data[1]) | (still & old[1]) | (unsure & data[1] & old[1]))
+                    updated = True
+            if updated:
+                pins, tdo, tdo_en = evaluate(inputs, state, latches, constants, transparent)
+            for _ in range(4):
+                changed = False
+                for index in range(len(flops)):
+                    keep = pins[3 * index + 2]
+                    old = state[index]
+                    new = (old[0] & keep[0], old[1] | keep[1])
+                    if new != old:
+                        state[index] = new
+                        changed = True
+                if not changed:
+                    break
+                pins, tdo, tdo_en = evaluate(inputs, state, latches, constants, transparent)
+            else:
+                fail("the clears did not settle")
+            previous = pins
+            return tdo, tdo_en
+
+        # Scan-load phase: the scan constants hold the TAP in reset, and the chains take the block's load
+        def load(values):
+            set_port(args.scan_enable, 1)
+            set_port(args.ports["tdi"], 0)
+            for port, value in constants_given.items():
+                set_port(port, value)
+            for position, nets in load_nets.items():
+                value = values[position]
+                for index, inverted in nets:
+                    inputs[index] = (ONE if value ^ inverted else ZERO)
+            step()
+            set_port(args.scan_enable, 0)
+            step()
+
+        seen_blocks = []
+        possible = 0
+        texts = []
+        unreset = None
+        for block, (values, sequence) in enumerate(blocks, 1):
+            load(values)
+            if unreset is None:
+                unreset = [name for index, name in enumerate(flops) if not (state[index][0] | state[index][1]) & 1]
+            tdo_text = []
+            tdo_en_text = []
+            seen = 0
+            for cycle in range(len(sequence.tms)):
+                set_port(args.ports["tms"], sequence.tms[cycle])
+                set_port(args.ports["tdi"], sequence.tdi[cycle])
+                set_port(args.ports["trst_n"], sequence.trst[cycle])
+                step()
+                set_port(args.ports["tck"], 1)
+                step()
+                set_port(args.ports["tck"], 0)
+                tdo, tdo_en = step()
+                for value, text in ((tdo, tdo_text), (tdo_en, tdo_en_text)):
+                    if value[0] & 1:
+                        text.append("1")
+                        seen |= value[1] & ~1
+                        possible |= everything ^ (value[0] | value[1])
+                    elif value[1] & 1:
+                        text.append("0")
+                        seen |= value[0] & ~1
+                        possible |= everything ^ (value[0] | value[1])
+                    else:
+                        text.append("X")
+            seen_blocks.append(seen)
+            texts.append(("".join(tdo_text), "".join(tdo_en_text)))
+            say(f"{label} block {block}: {len(sequence.tms)} cycles, {bin(seen).count('1')} machines differ")
+        never = {name: everything ^ clocked[index] for index, name in enumerate(flops)}
+        closed = {name: everything ^ transparent[index] for index, name in enumerate(latch_names)}
+        return seen_blocks, possible & ~1, texts, unreset, never, closed, flops
+
+    # First pass: every TAP pin fault, the unreset data register at X
+    seen_blocks, possible, texts, unreset, never, closed, flops = simulate(faults, {}, "grade")
+    for block, (tdo_text, _) in enumerate(texts, 1):
+        if tdo_text.find(format(int(args.idcode, 16), "032b")[::-1]) < 0:
+            fail(f"block {block}: IDCODE {args.idcode} never shifts out at {args.ports['tdo']}")
+    detected = 0
+    for seen in seen_blocks:
+        detected |= seen
+    detections = {}
+    first_block = {}
+    for index, key in enumerate(faults):
+        bit = 1 << (index + 1)
+        blocks_seen = [number for number, seen in enumerate(seen_blocks, 1) if seen & bit]
+        if blocks_seen:
+            detections[key] = len(blocks_seen)
+            first_block[key] = blocks_seen[0]
+    say(f"{len(detections)} of {len(faults)} TAP pin faults detected with the unreset state at X")
+
+    # Depth of each flip-flop from tdo and tdo_en, through the flip-flops that its output feeds
+    feeds = collections.defaultdict(set)
+    flop_set = set(flops)
+    for name in flops:
+        cell = instances[name][1]
+        stack = [find(instances[name][2][pin][0]) for pin in cell.inputs if pin != cell.clock and instances[name][2].get(pin)]
+        seen_nets = set()
+        while stack:
+            net = stack.pop()
+            if net in seen_nets:
+                continue
+            seen_nets.add(net)
+            driver = drivers.get(net)
+            if driver is None or driver[0] != "cell" or driver[1] not in tap_cells:
+                continue
+            if driver[1] in flop_set:
+                feeds[driver[1]].add(name)
+                continue
+            source_cell = instances[driver[1]][1]
+            stack.extend(find(instances[driver[1]][2][pin][0]) for pin in source_cell.inputs
+                         if instances[driver[1]][2].get(pin) and not instances[driver[1]][2][pin][0].startswith("const:"))
+    observers = set()
+    for role in ("tdo", "tdo_en"):
+        stack = [find(args.ports[role])]
+        while stack:
+            net = stack.pop()
+            driver = drivers.get(net)
+            if driver is None or driver[0] != "cell":
+                continue
+            if driver[1] in flop_set:
+                observers.add(driver[1])
+                continue
+            source_cell = instances[driver[1]][1]
+            stack.extend(find(instances[driver[1]][2][pin][0]) for pin in source_cell.inputs
+                         if instances[driver[1]][2].get(pin) and not instances[driver[1]][2][pin][0].startswith("const:"))
+    depth = {name: 0 for name in observers}
+    frontier = list(observers)
+    while frontier:
+        following = []
+        for name in frontier:
+            for source in flops:
+                if name in feeds[source] and source not in depth:
+                    depth[source] = depth[name] + 1
+                    following.append(source)
+        frontier = following
+
+    # Second pass: a fault seen only as X whose machine never surely clocks an unreset flip-flop is split on that
+    # flip-flop's power-up value, the one nearest tdo, and on the power-up value of every clock gate latch that is
+    # never surely open in it; it counts as detected only if every part of the split is
+    split_of = {}
+    for index, key in enumerate(faults):
+        bit = 1 << (index + 1)
+        if key in detections or not possible & bit:
+            continue
+        stopped = [name for name in unreset if never[name] & bit and name in depth]
+        if stopped:
+            items = [("latch", name) for name in sorted(closed) if closed[name] & bit]
+            items.append(("flop", min(stopped, key=lambda name: (depth[name], name))))
+            split_of[key] = items[-3:]
+    split_proved = {}
+    if split_of:
+        machines = []
+        splits = {}
+        parts = {}
+        for key, items in split_of.items():
+            parts[key] = []
+            for values in range(1 << len(items)):
+                machines.append(key)
+                splits[len(machines)] = [(kind, name, values >> place & 1) for place, (kind, name) in enumerate(items)]
+                parts[key].append(1 << len(machines))
+        split_blocks, _, split_texts, _, _, _, _ = simulate(machines, splits, "split")
+        if split_texts != texts:
+            fail("the good machine differs between the two passes")
+        for key, masks in parts.items():
+            firsts = []
+            for mask in masks:
+                seen_in = [block for block, seen in enumerate(split_blocks, 1) if seen & mask]
+                firsts.append(seen_in[0] if seen_in else None)
+            if None in firsts:
+                continue
+            every = [block for block, seen in enumerate(split_blocks, 1) if all(seen & mask for mask in masks)]
+            detections[key] = max(1, len(every))
+            first_block[key] = max(firsts)
+            split_proved[key] = "+".join(name for kind, name in split_of[key])
+    say(f"{len(split_of)} faults seen only as X with a stopped unreset flip-flop, {len(split_proved)} detected "
+        f"for every power-up value of the flip-flop and clock gate latches split on")
+
+    # Records of the blocks
+    records = []
+    chain_lengths = collections.Counter(chain for chain, _ in chain_position.values())
+    for block, ((values, sequence), (tdo_text, tdo_en_text)) in enumerate(zip(blocks, texts), 1):
         records.append(f"tap_test {block}")
         for chain in range(args.chain_count):
             text = "".join(str(values[(chain, index)]) for index in range(chain_lengths[chain]))
             records.append(f"load {chain} {text}")
-        force_text = "".join("0" for _ in force_order)
-        records.append(f"force {force_text}")
+        records.append("force " + "0" * len(force_order))
         records.append(f"cycles {len(sequence.tms)}")
         records.append("tms " + "".join(map(str, sequence.tms)))
         records.append("tdi " + "".join(map(str, sequence.tdi)))
         records.append("trst_n " + "".join(map(str, sequence.trst)))
-        records.append("tdo " + "".join(tdo_text))
-        records.append("tdo_en " + "".join(tdo_en_text))
+        records.append("tdo " + tdo_text)
+        records.append("tdo_en " + tdo_en_text)
         records.append("end")
-        say(f"block {block}: {len(sequence.tms)} cycles, {bin(new).count('1')} new faults detected, "
-            f"{bin(detected).count('1')} in all of {len(faults)}")
-
-    # Moves of the controller that no block made
-    missing = [(state_name, tms) for state_name in MOVES for tms in (0, 1) if (state_name, tms) not in moves]
-    say(f"controller moves taken: {32 - len(missing)} of 32"
-        + (", missing " + " ".join(f"{s}/{t}" for s, t in missing) if missing else ""))
 
     with open(args.records, "w") as out:
         out.write(f"# TAP test written by scripts/atpg/tap_test.py, seed {args.seed}\n")
         out.write("\n".join(records) + "\n")
     with open(args.result, "w") as out:
         out.write("# TAP test grade written by scripts/atpg/tap_test.py\n")
-        out.write("# instance pin value detections first_block\n")
-        for index, (name, pin, value) in enumerate(faults):
-            position = index + 1
-            out.write(f"{name} {pin} {value} {detections[position]} {first_block.get(position, '-')}\n")
-    total = bin(detected).count("1")
-    say(f"{total} of {len(faults)} TAP pin faults detected at {args.ports['tdo']} or {args.ports['tdo_en']} "
-        f"by {len(schedule)} blocks, IDCODE read in {idcode_seen}, {time.time() - start:.0f} s")
+        out.write("# instance pin value detections first_block proof\n")
+        for key in faults:
+            name, pin, value = key
+            proof = f"split:{split_proved[key]}" if key in split_proved else "sim" if key in detections else "-"
+            out.write(f"{name} {pin} {value} {detections.get(key, 0)} {first_block.get(key, '-')} {proof}\n")
+    say(f"{len(detections)} of {len(faults)} TAP pin faults detected at {args.ports['tdo']} or {args.ports['tdo_en']} "
+        f"by {len(schedule)} blocks, {len(split_proved)} of them split on power-up values, "
+        f"IDCODE read in {len(blocks)}, {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":

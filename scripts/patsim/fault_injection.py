@@ -18,7 +18,8 @@ import simulate
 from simulate import Failed, log
 
 TAG = "fault-injection"
-DETECTED = ["DS", "DC"]
+SCAN_DETECTED = ["DS", "DC"]
+DETECTED = SCAN_DETECTED + ["DT"]
 UNDETECTABLE = ["UT", "UU", "UB", "UR", "AM", "AT"]
 CLASSES = DETECTED + UNDETECTABLE + ["ND"]
 MINIMUM_PER_CLASS = 5
@@ -32,12 +33,14 @@ class Fault:
         self.value = int(fields[3])
         self.kind = fields[4]
         self.detections = int(fields[5])
-        self.first = None if fields[6] == "-" else int(fields[6])
+        self.first = int(fields[6]) if fields[6].isdigit() else None
+        self.first_tap = int(fields[6][1:]) if fields[6].startswith("t") else None
         self.target = None
         self.note = ""
         self.verilator = None
         self.icarus = None
         self.stimulus = None
+        self.icarus_stimulus = None
 
     def name(self):
         return f"{self.id} {self.instance}/{self.pin} stuck-at-{self.value} {self.kind}"
@@ -52,7 +55,7 @@ def read_faults(path):
                 continue
             fields = line.split()
             if (len(fields) != 7 or not fields[0].isdigit() or fields[3] not in ("0", "1") or fields[4] not in CLASSES
-                    or not fields[5].isdigit() or not (fields[6] == "-" or fields[6].isdigit())):
+                    or not fields[5].isdigit() or not re.fullmatch(r"-|\d+|t[1-9]\d*", fields[6])):
                 raise Failed(f"{path}:{number}: unparsed fault line '{line.strip()[:100]}'")
             fault = Fault(fields)
             if fault.id in seen:
@@ -60,6 +63,10 @@ def read_faults(path):
             seen.add(fault.id)
             if fault.kind == "DS" and fault.first is None:
                 raise Failed(f"{path}:{number}: DS fault {fault.id} names no first detecting pattern")
+            if fault.kind == "DT" and fault.first_tap is None:
+                raise Failed(f"{path}:{number}: DT fault {fault.id} names no first detecting TAP block")
+            if fault.kind != "DT" and fault.first_tap is not None:
+                raise Failed(f"{path}:{number}: {fault.kind} fault {fault.id} names a TAP block")
             faults.append(fault)
     if not faults:
         raise Failed(f"{path}: no faults")
@@ -336,6 +343,7 @@ def main():
     parser.add_argument("--macros", required=True, help="folder of the memory Liberty files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--detected", type=int, default=100, help="sample size of DS and DC faults")
+    parser.add_argument("--tap-detected", type=int, default=50, help="sample size of DT faults")
     parser.add_argument("--undetectable", type=int, default=100, help="sample size of UT, UU, UB, UR, AM and AT faults")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=6)
@@ -353,9 +361,15 @@ def main():
         counts = {kind: sum(1 for f in faults if f.kind == kind) for kind in CLASSES}
         log(TAG, f"{len(faults)} faults in {arguments.faults}: " + ", ".join(f"{k} {v}" for k, v in counts.items() if v))
         generator = random.Random(arguments.seed)
-        chosen = sample(faults, DETECTED, arguments.detected, generator)
+        # Draw the DT faults last, so that the scan samples stay those of a fault list without them
+        chosen = sample(faults, SCAN_DETECTED, arguments.detected, generator)
         chosen += sample(faults, UNDETECTABLE, arguments.undetectable, generator)
-        log(TAG, f"sample with seed {arguments.seed}: {len(chosen)} faults")
+        tap_faults = [f for f in faults if f.kind == "DT"]
+        chosen += sorted(generator.sample(tap_faults, min(len(tap_faults), arguments.tap_detected)), key=lambda f: f.id)
+        log(TAG, f"sample with seed {arguments.seed}: {len(chosen)} faults, "
+                 + ", ".join(f"{k} {sum(1 for f in chosen if f.kind == k)}" for k in CLASSES if any(f.kind == k for f in chosen)))
+        if tap_faults and len(tap_faults) < arguments.tap_detected:
+            log(TAG, f"the list holds only {len(tap_faults)} DT faults, all of them are drawn")
 
         # Find each fault's site
         directions = pin_directions(arguments.liberty, arguments.macros)
@@ -365,24 +379,35 @@ def main():
             log(TAG, f"cannot inject {fault.name()}: {fault.note}")
         isolation_check(arguments, os.path.join(arguments.out, "isolation"))
 
-        # Write the stimuli: the chain test with each first detecting pattern, and every pattern
+        # Write the stimuli: the chain test with each first detecting pattern, the TAP blocks with their loads, and
+        # every pattern followed by every TAP block
         wanted = {0} | {f.first for f in chosen if f.first is not None}
         loaded = design.load(wanted)
         everything = design.load()
+        blocks = design.load_tap()
         stimuli = {}
+        contents = {}
         for fault in chosen:
-            if fault.kind in DETECTED:
+            if fault.kind == "DT":
+                if fault.first_tap > len(blocks):
+                    raise Failed(f"fault {fault.id} names TAP block t{fault.first_tap}, which the pattern file does not hold")
+                key, selection = "tap", blocks
+                content = f"the chain loads and TAP cycles of all {len(blocks)} TAP blocks, no scan pattern"
+            elif fault.kind in DETECTED:
                 numbers = sorted({0, fault.first or 0})
                 key = "chain_test" if numbers == [0] else f"chain_test_{numbers[-1]}"
+                selection = [loaded[n] for n in numbers if n in loaded]
+                if len(selection) != len(numbers):
+                    raise Failed(f"fault {fault.id} names pattern {fault.first}, which the pattern file does not hold")
+                content = "the chain test" + (f" and pattern {numbers[-1]}" if len(numbers) > 1 else "")
             else:
-                numbers, key = None, "all"
+                key, selection = "all", [everything[n] for n in sorted(everything)] + blocks
+                content = f"all {len(everything)} patterns and all {len(blocks)} TAP blocks"
             if key not in stimuli:
                 path = os.path.join(arguments.out, f"{key}.stim")
-                selection = [everything[n] for n in sorted(everything)] if numbers is None else [loaded[n] for n in numbers if n in loaded]
-                if numbers is not None and len(selection) != len(numbers):
-                    raise Failed(f"fault {fault.id} names pattern {fault.first}, which the pattern file does not hold")
                 simulate.write_stimulus(path, design, selection)
                 stimuli[key] = path
+                contents[key] = content
             fault.stimulus = key
         log(TAG, f"{len(stimuli)} stimuli written")
 
@@ -412,7 +437,9 @@ def main():
         log(TAG, f"the fault-free netlist passes all {len(stimuli)} stimuli in Verilator")
         if arguments.icarus == "yes":
             key = next((k for k in sorted(stimuli) if k.startswith("chain_test_")), "chain_test")
-            if key in stimuli:
+            for key in [key] + (["tap"] if "tap" in stimuli else []):
+                if key not in stimuli:
+                    continue
                 result = simulate.simulate(benches["icarus"], stimuli[key], os.path.join(arguments.out, f"good_icarus_{key}.log"),
                                            arguments.timeout)
                 if result.verdict != "pass":
@@ -446,13 +473,19 @@ def main():
         recheck = [f for f in placed if f.kind not in DETECTED and f.verilator and f.verilator.verdict == "fail"]
         for fault in recheck:
             pattern = fault.verilator.first_mismatch
-            key = "chain_test" if pattern <= 0 else f"chain_test_{pattern}"
+            if pattern < 0 and fault.verilator.first_tap_mismatch > 0:
+                key, content = "tap", f"the chain loads and TAP cycles of all {len(blocks)} TAP blocks, no scan pattern"
+            else:
+                key = "chain_test" if pattern <= 0 else f"chain_test_{pattern}"
+                content = "the chain test" + (f" and pattern {pattern}" if pattern > 0 else "")
             if key not in stimuli:
-                selection = [everything[n] for n in sorted({0, pattern})]
+                selection = blocks if key == "tap" else [everything[n] for n in sorted({0, pattern})]
                 stimuli[key] = os.path.join(arguments.out, f"{key}.stim")
                 simulate.write_stimulus(stimuli[key], design, selection)
+            contents.setdefault(key, content)
             fault.icarus = inject(fault, "icarus", key)
-            log(TAG, f"icarus {fault.name()} on the chain test and pattern {pattern}: {fault.icarus.verdict}")
+            fault.icarus_stimulus = key
+            log(TAG, f"icarus {fault.name()} on {content}: {fault.icarus.verdict}")
     except (Failed, patterns.PatternError) as problem:
         log(TAG, f"FAIL {problem}")
         sys.exit(1)
@@ -488,8 +521,12 @@ def main():
                 seen = ""
                 if fault.icarus is not None and fault.icarus.unknowns:
                     seen = f"; in four states {fault.icarus.unknowns} compared bits turn unknown, so it may be detected"
-                disagreements.append(f"{fault.name()}: listed as detected first by pattern {fault.first}, "
-                                     f"no compare fails on the chain test and that pattern in two states{seen}")
+                if fault.kind == "DT":
+                    disagreements.append(f"{fault.name()}: listed as detected first by TAP block t{fault.first_tap}, "
+                                         f"no compare fails on the TAP blocks in two states{seen}")
+                else:
+                    disagreements.append(f"{fault.name()}: listed as detected first by pattern {fault.first}, "
+                                         f"no compare fails on the chain test and that pattern in two states{seen}")
             else:
                 # An unknown on a compared bit fails the compare too, but the tester's value depends on the silicon
                 if fault.icarus is not None and not definite:
@@ -510,9 +547,16 @@ def main():
     report = [f"Fault injection of {arguments.faults}", f"patterns {arguments.patterns}, netlist {arguments.netlist}",
               f"Sample seed {arguments.seed}. Zero-delay cell models. Each fault is a stuck-at on the pin's own wire (input) or "
               f"on the driven net (output), forced in Icarus and switched in by a multiplexer in a netlist copy in Verilator.",
-              "A detected fault runs the chain test and its first detecting pattern; an undetectable one runs every pattern. "
-              "Verilator runs every fault; Icarus repeats the detected ones in four states.", "",
-              f"{'class':6} {'in list':>8} {'sampled':>8} {'injected':>9} {'detected':>9} {'four-state mismatch':>20} {'disagree':>9}"]
+              "A DS or DC fault runs the chain test and its first detecting pattern, a DT fault the chain loads and TAP cycles "
+              "of every TAP block, and an undetectable one every pattern and every TAP block. "
+              "Verilator runs every fault; Icarus repeats the detected ones in four states.", ""]
+    header_lines = len(report)
+    report.append(f"{'stimulus':22} {'faults':>6}  contents")
+    for key in stimuli:
+        users = sum(1 for f in chosen if f.stimulus == key or f.icarus_stimulus == key)
+        report.append(f"{key:22} {users:6d}  {contents.get(key, '')}")
+    report.append("")
+    report.append(f"{'class':6} {'in list':>8} {'sampled':>8} {'injected':>9} {'detected':>9} {'four-state mismatch':>20} {'disagree':>9}")
     for kind in CLASSES:
         if kind in rows:
             row = rows[kind]
@@ -528,10 +572,22 @@ def main():
         report.append(f"Faults not judged: {len(errors)}")
         report += [f"  {line}" for line in errors]
     report.append(f"Run time {time.time() - began:.0f} s")
+    printed = len(report)
+
+    # List every fault with its stimulus, in the file only
+    report.append("")
+    report.append("Each fault and its stimulus; A/B means that Verilator ran A and the Icarus repeat ran B.")
+    report.append(f"{'fault':64} {'stimulus':22} {'verilator':>12} {'icarus':>12}")
+    verdicts = {"fail": "detected", "pass": "not detected"}
+    for fault in chosen:
+        verilator = verdicts.get(fault.verilator.verdict, "error") if fault.verilator else "not run"
+        icarus = verdicts.get(fault.icarus.verdict, "error") if fault.icarus else "not run"
+        stimulus = fault.stimulus if not fault.icarus_stimulus else f"{fault.stimulus}/{fault.icarus_stimulus}"
+        report.append(f"{fault.name():64} {stimulus:22} {verilator:>12} {icarus:>12}")
     path = os.path.join(arguments.out, "fault_injection.txt")
     with open(path, "w") as handle:
         handle.write("\n".join(report) + "\n")
-    for line in report[5:]:
+    for line in report[header_lines:printed]:
         log(TAG, line)
     if disagreements or errors:
         log(TAG, f"FAIL {len(disagreements)} disagreements, {len(errors)} faults not judged; report {path}")

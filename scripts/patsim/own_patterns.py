@@ -83,6 +83,8 @@ def fill(arguments):
         return character.upper() if character in "01" else "X"
 
     for pattern in read:
+        if pattern.tap:
+            sys.exit(f"own-patterns: FAIL {arguments.patterns} holds TAP blocks, which fill does not handle")
         cycles = unloads.get(pattern.number)
         if cycles is None:
             sys.exit(f"own-patterns: FAIL the record holds no unload of pattern {pattern.number}")

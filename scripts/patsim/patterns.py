@@ -3,7 +3,12 @@
 import hashlib
 import re
 
-FORMAT = "galley_frc-scan-patterns 1"
+FORMAT_NAME = "galley_frc-scan-patterns"
+VERSIONS = (1, 2)
+FORMAT = f"{FORMAT_NAME} 1"
+TAP_ROLES = ("tck", "tms", "tdi", "trst_n", "tdo", "tdo_en")
+TAP_DRIVEN = ("tms", "tdi", "trst_n")
+TAP_EXPECTED = ("tdo", "tdo_en")
 
 
 class PatternError(Exception):
@@ -23,6 +28,8 @@ class Header:
         self.chains = {}
         self.inputs = []
         self.outputs = []
+        self.version = None
+        self.tap = None
 
     def lengths(self):
         return [self.chains[c][0] for c in range(len(self.chains))]
@@ -38,6 +45,19 @@ class Pattern:
         self.force = None
         self.measure = None
         self.captured = False
+        self.tap = False
+
+
+class TapBlock:
+    def __init__(self, number, line):
+        self.number = number
+        self.line = line
+        self.chain_test = False
+        self.tap = True
+        self.loads = {}
+        self.force = None
+        self.cycles = None
+        self.signals = {}
 
 
 def unescape(name):
@@ -121,28 +141,31 @@ def port_bits(ports):
 
 
 def read(path):
-    # Read the header, then yield the header and each pattern in turn
+    # Read the header, then yield the header, each pattern and each TAP block in turn
     with open(path) as handle:
         numbered = ((number, line.rstrip("\n")) for number, line in enumerate(handle, start=1))
         records = ((number, line.split()) for number, line in numbered if line.strip() and not line.lstrip().startswith("#"))
         header = Header()
         pattern = None
+        block = None
         expected_number = 0
-        seen_format = False
+        expected_block = 1
 
         def problem(number, text):
             return PatternError(f"{path}:{number}: {text}")
 
         for number, fields in records:
             keyword = fields[0]
-            if not seen_format:
-                if " ".join(fields) != f"format {FORMAT}":
-                    raise problem(number, f"the first record must be 'format {FORMAT}'")
-                seen_format = True
+            if header.version is None:
+                if (len(fields) != 3 or fields[:2] != ["format", FORMAT_NAME] or not fields[2].isdigit()
+                        or int(fields[2]) not in VERSIONS):
+                    raise problem(number, f"the first record must be 'format {FORMAT_NAME} V' with V one of "
+                                          f"{', '.join(str(v) for v in VERSIONS)}")
+                header.version = int(fields[2])
                 continue
 
             # Header records
-            if pattern is None and keyword != "pattern":
+            if pattern is None and block is None and expected_number == 0 and keyword not in ("pattern", "tap_test"):
                 if keyword == "chain" and (header.chain_count is None or len(header.chains) >= header.chain_count):
                     raise problem(number, "a chain record before 'chains' or beyond its count")
                 if keyword == "design" and len(fields) == 2:
@@ -173,17 +196,30 @@ def read(path):
                     if len(set(names)) != len(names):
                         raise problem(number, f"'{keyword}' lists a bit twice")
                     setattr(header, keyword, names)
+                elif keyword == "tap" and len(fields) == len(TAP_ROLES) + 1:
+                    if header.version < 2:
+                        raise problem(number, f"'tap' needs format version 2, the file is version {header.version}")
+                    if header.tap is not None:
+                        raise problem(number, "'tap' given twice")
+                    if len(set(fields[1:])) != len(TAP_ROLES):
+                        raise problem(number, "'tap' names a port twice")
+                    header.tap = dict(zip(TAP_ROLES, fields[1:]))
                 else:
                     raise problem(number, f"unparsed header record '{' '.join(fields)[:80]}'")
                 continue
 
-            # Pattern records
-            if keyword == "pattern":
-                if pattern is not None:
-                    raise problem(number, f"pattern {fields[1:2]} starts before 'end' of pattern {pattern.number}")
-                if expected_number == 0:
+            # Pattern and TAP block starts
+            if keyword in ("pattern", "tap_test"):
+                current = pattern or block
+                if current is not None:
+                    name = f"pattern {current.number}" if pattern else f"TAP block {current.number}"
+                    raise problem(number, f"'{' '.join(fields)[:40]}' starts before 'end' of {name}")
+                if expected_number == 0 and keyword == "pattern":
                     check_header(header, path)
                     yield header
+            if keyword == "pattern":
+                if expected_block > 1:
+                    raise problem(number, "scan pattern after the TAP blocks")
                 if len(fields) not in (2, 3) or not fields[1].isdigit() or (len(fields) == 3 and fields[2] != "chain_test"):
                     raise problem(number, f"unparsed record '{' '.join(fields)}'")
                 if int(fields[1]) != expected_number:
@@ -193,6 +229,25 @@ def read(path):
                     raise problem(number, "pattern 0 must be the chain test")
                 expected_number += 1
                 continue
+            if keyword == "tap_test":
+                if header.version < 2:
+                    raise problem(number, f"'tap_test' needs format version 2, the file is version {header.version}")
+                if expected_number == 0:
+                    raise problem(number, "'tap_test' before the scan patterns")
+                if len(fields) != 2 or not fields[1].isdigit():
+                    raise problem(number, f"unparsed record '{' '.join(fields)}'")
+                if int(fields[1]) != expected_block:
+                    raise problem(number, f"TAP block {fields[1]} where TAP block {expected_block} was due")
+                block = TapBlock(int(fields[1]), number)
+                expected_block += 1
+                continue
+            if block is not None:
+                if tap_record(header, block, fields, lambda text: problem(number, text)):
+                    yield block
+                    block = None
+                continue
+
+            # Pattern records
             if pattern is None:
                 raise problem(number, f"record '{keyword}' outside a pattern")
             if keyword in ("load", "unload") and len(fields) == 3 and fields[1].isdigit():
@@ -248,12 +303,70 @@ def read(path):
                 pattern = None
             else:
                 raise problem(number, f"unparsed record '{' '.join(fields)[:80]}'")
-        if not seen_format:
+        if header.version is None:
             raise PatternError(f"{path}: no format record")
         if pattern is not None:
             raise PatternError(f"{path}: ends inside pattern {pattern.number}")
+        if block is not None:
+            raise PatternError(f"{path}: ends inside TAP block {block.number}")
         if expected_number == 0:
             raise PatternError(f"{path}: no patterns")
+
+
+# Take one record of a TAP block, returning True at its end
+def tap_record(header, block, fields, problem):
+    keyword = fields[0]
+    name = f"TAP block {block.number}"
+    if keyword == "load" and len(fields) == 3 and fields[1].isdigit():
+        chain = int(fields[1])
+        if chain not in header.chains:
+            raise problem(f"load of chain {chain}, which the header does not give")
+        length = header.chains[chain][0]
+        if len(fields[2]) != length:
+            raise problem(f"load {chain} has {len(fields[2])} characters, the chain has {length} flip-flops")
+        if fields[2].strip("01"):
+            raise problem(f"load {chain} holds a character other than 0/1")
+        if chain in block.loads:
+            raise problem(f"load {chain} given twice in {name}")
+        if block.force is not None:
+            raise problem(f"load {chain} after 'force' in {name}")
+        block.loads[chain] = fields[2]
+    elif keyword == "force" and len(fields) in (1, 2):
+        text = fields[1] if len(fields) == 2 else ""
+        if len(text) != len(header.inputs):
+            raise problem(f"force has {len(text)} characters for {len(header.inputs)} bits")
+        if text.strip("01"):
+            raise problem("force holds an unexpected character")
+        if block.force is not None:
+            raise problem(f"'force' given twice in {name}")
+        block.force = text
+    elif keyword == "cycles" and len(fields) == 2 and fields[1].isdigit():
+        if block.force is None or block.cycles is not None:
+            raise problem(f"'cycles' out of order in {name}")
+        if int(fields[1]) == 0:
+            raise problem(f"{name} has no cycles")
+        block.cycles = int(fields[1])
+    elif keyword in TAP_DRIVEN + TAP_EXPECTED and len(fields) == 2:
+        if block.cycles is None:
+            raise problem(f"'{keyword}' before 'cycles' in {name}")
+        if keyword in block.signals:
+            raise problem(f"'{keyword}' given twice in {name}")
+        if len(fields[1]) != block.cycles:
+            raise problem(f"{keyword} has {len(fields[1])} characters for {block.cycles} cycles")
+        allowed = "01" if keyword in TAP_DRIVEN else "01X"
+        if fields[1].strip(allowed):
+            raise problem(f"{keyword} holds a character other than {'/'.join(allowed)}")
+        block.signals[keyword] = fields[1]
+    elif keyword == "end" and len(fields) == 1:
+        missing = [f"load {c}" for c in header.chains if c not in block.loads]
+        missing += [k for k in ("force", "cycles") if getattr(block, k) is None]
+        missing += [k for k in TAP_DRIVEN + TAP_EXPECTED if k not in block.signals]
+        if missing:
+            raise problem(f"{name} lacks {', '.join(missing[:4])}")
+        return True
+    else:
+        raise problem(f"unparsed record '{' '.join(fields)[:80]}' in {name}")
+    return False
 
 
 def check_header(header, path):
@@ -266,6 +379,8 @@ def check_header(header, path):
         raise PatternError(f"{path}: no 'chains' record")
     if sorted(header.chains) != list(range(header.chain_count)):
         raise PatternError(f"{path}: 'chains {header.chain_count}' but chain records for {sorted(header.chains)}")
+    if header.version >= 2 and header.tap is None:
+        raise PatternError(f"{path}: no 'tap' record, which format version {header.version} requires")
 
 
 # Check the header against the netlist and the chain report
@@ -306,6 +421,16 @@ def check_design(header, netlist, top, report, skip_hash=False):
     scan_outputs = {scan_out for _, _, scan_out in header.chains.values()}
     if scan_outputs & set(header.outputs):
         raise PatternError("a scan output is listed among the strobed outputs")
+
+    # The bench drives the TAP's inputs during a TAP block, so none of them may be a clock, scan enable or scan input
+    if header.tap:
+        scan_inputs = {scan_in for _, scan_in, _ in header.chains.values()}
+        for role, name in header.tap.items():
+            wanted = "output" if role in TAP_EXPECTED else "input"
+            if bits.get(name) != wanted:
+                raise PatternError(f"TAP {role} {name} is not an {wanted} port bit of {top}")
+            if name in header.clocks or name == header.scan_enable or name in scan_inputs or name in scan_outputs:
+                raise PatternError(f"TAP {role} {name} is also a clock, the scan enable or a scan port")
     unknown = sorted(name for name, direction in bits.items() if direction == "input" and name not in sources)
     unobserved = sorted(name for name, direction in bits.items()
                         if direction == "output" and name not in header.outputs and name not in scan_outputs)
@@ -319,23 +444,38 @@ def write_harness(path, header, netlist, top, unknown):
         size = "" if msb is None else f" [{msb}:{lsb}]"
         lines.append(f"  wire{size} {name};")
     lines.append("")
+    sources = {}
     for clock in header.clocks:
-        lines.append(f"  assign {clock} = tester_clk;")
-    lines.append(f"  assign {header.scan_enable} = scan_enable;")
+        sources[clock] = "tester_clk"
+    sources[header.scan_enable] = "scan_enable"
     for name, value in header.constants.items():
-        lines.append(f"  assign {name} = 1'b{value};")
+        sources[name] = f"1'b{value}"
     for chain in range(len(header.chains)):
-        _, scan_in, scan_out = header.chains[chain]
-        lines.append(f"  assign {scan_in} = scan_data[{chain}];")
-        lines.append(f"  assign scan_result[{chain}] = {scan_out};")
+        sources[header.chains[chain][1]] = f"scan_data[{chain}]"
     for bit, name in enumerate(header.inputs):
-        lines.append(f"  assign {name} = force_bits[{bit}];")
-    for bit, name in enumerate(header.outputs):
-        lines.append(f"  assign strobe[{bit}] = {name};")
+        sources[name] = f"force_bits[{bit}]"
 
     # Inputs that the pattern file leaves open are unknown, so that any compare that depends on them fails
     for name in unknown:
-        lines.append(f"  assign {name} = 1'bx;")
+        sources[name] = "1'bx"
+
+    # Hand the TAP's inputs to the bench while a TAP block runs
+    if header.tap:
+        for role in ("tck", "tms", "tdi", "trst_n"):
+            name = header.tap[role]
+            sources[name] = f"tap_active ? tap_{role} : {sources[name]}"
+    for name, source in sources.items():
+        lines.append(f"  assign {name} = {source};")
+    for chain in range(len(header.chains)):
+        lines.append(f"  assign scan_result[{chain}] = {header.chains[chain][2]};")
+    for bit, name in enumerate(header.outputs):
+        lines.append(f"  assign strobe[{bit}] = {name};")
+    if header.tap:
+        lines.append("  localparam TAP_WIRED = 1;")
+        lines.append(f"  assign tap_result = {{{header.tap['tdo_en']}, {header.tap['tdo']}}};")
+    else:
+        lines.append("  localparam TAP_WIRED = 0;")
+        lines.append("  assign tap_result = 2'b00;")
     lines.append("")
     connections = ",\n    ".join(f".{name}({name})" for name in ports)
     lines.append(f"  {top} dut (\n    {connections});")
@@ -351,7 +491,7 @@ def vector(text, care=False):
     return format(value, "x")
 
 
-# Write the bench's stimulus: the shift phases and captures of the chosen patterns
+# Write the bench's stimulus: the shift phases and captures of the chosen patterns, then the chosen TAP blocks
 def write_stimulus(handle, header, patterns):
     lengths = header.lengths()
     shifts = max(lengths)
@@ -363,7 +503,8 @@ def write_stimulus(handle, header, patterns):
     count = 0
 
     def shift_phase(loading, unloading):
-        handle.write(f"1 {loading.number if loading else -1} {unloading.number if unloading else -1}\n")
+        loaded = loading.number if loading and not loading.tap else -1
+        handle.write(f"1 {loaded} {unloading.number if unloading else -1}\n")
         for cycle in range(shifts):
             data = expect = care = 0
             for chain, length in enumerate(lengths):
@@ -379,15 +520,31 @@ def write_stimulus(handle, header, patterns):
                             expect |= 1 << chain
             handle.write(f"2 {data:x} {expect:x} {care:x}\n")
 
+    # A TAP block has no unload, so the load after it compares nothing
     for pattern in patterns:
-        shift_phase(pattern, previous)
-        if not pattern.chain_test:
+        shift_phase(pattern, previous if previous and not previous.tap else None)
+        if pattern.tap:
+            signals = pattern.signals
+            handle.write(f"6 {pattern.number} {pattern.cycles} {vector(pattern.force)}\n")
+            for cycle in range(pattern.cycles):
+                drive = sum(int(signals[name][cycle]) << bit for bit, name in enumerate(TAP_DRIVEN))
+                expect = sum((signals[name][cycle] == "1") << bit for bit, name in enumerate(TAP_EXPECTED))
+                care = sum((signals[name][cycle] != "X") << bit for bit, name in enumerate(TAP_EXPECTED))
+                handle.write(f"7 {drive:x} {expect:x} {care:x}\n")
+        elif not pattern.chain_test:
             handle.write(f"3 {vector(pattern.force) if pattern.force else '0'} "
                          f"{vector(pattern.measure) if pattern.measure else '0'} "
                          f"{vector(pattern.measure, care=True) if pattern.measure else '0'}\n")
         previous = pattern
         count += 1
-    if previous is not None:
+    if previous is not None and not previous.tap:
         shift_phase(None, previous)
     handle.write("0\n")
     return count
+
+
+# Bench cycles of a stimulus
+def stimulus_cycles(header, records):
+    shifts = max(header.lengths())
+    total = sum(shifts + (r.cycles if r.tap else 0 if r.chain_test else 1) for r in records)
+    return total + (shifts if records and not records[-1].tap else 0)

@@ -16,8 +16,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 BENCH = os.path.join(ROOT, "tb", "scan_patterns_tb.v")
 TOP = "scan_patterns_tb"
 VERDICT = re.compile(r"scan-patterns: (PASS|FAIL) (\d+) patterns, (\d+) bits compared \((\d+) unload, (\d+) output\), "
-                     r"(\d+) mismatches, (\d+) unknown, first mismatch in pattern (-?\d+), first unknown in pattern (-?\d+)")
-FAILURE = re.compile(r"scan-patterns: (MISMATCH|UNKNOWN) pattern (\d+) (chain (\d+) index (-?\d+)|output (\d+)) expected (\S+) got (\S+)")
+                     r"(\d+) TAP blocks, (\d+) TAP bits compared, (\d+) mismatches, (\d+) unknown, "
+                     r"first mismatch in pattern (-?\d+) TAP block (-?\d+), first unknown in pattern (-?\d+) TAP block (-?\d+)")
+FAILURE = re.compile(r"scan-patterns: (MISMATCH|UNKNOWN) (?:pattern (\d+) (?:chain (\d+) index (-?\d+)|output (\d+))"
+                     r"|TAP block (\d+) cycle (\d+) (tdo|tdo_en)) expected (\S+) got (\S+)")
 
 
 class Failed(Exception):
@@ -34,20 +36,34 @@ class Design:
         self.notes, self.unknown, self.unobserved, self.chains = patterns.check_design(
             self.header, netlist, self.top, report, skip_hash)
         self.count = 0
-        for pattern in reader:
-            self.count = pattern.number + 1
+        self.tap_count = 0
+        for record in reader:
+            if record.tap:
+                self.tap_count = record.number
+            else:
+                self.count = record.number + 1
 
     def load(self, numbers=None):
         chosen = {}
         reader = patterns.read(self.pattern_path)
         next(reader)
         for pattern in reader:
+            if pattern.tap:
+                break
             if numbers is None or pattern.number in numbers:
                 chosen[pattern.number] = pattern
         return chosen
 
+    def load_tap(self):
+        reader = patterns.read(self.pattern_path)
+        next(reader)
+        return [record for record in reader if record.tap]
+
     def describe(self, failure):
-        kind, pattern, _, chain, index, output, expected, got = failure
+        kind, pattern, chain, index, output, block, cycle, signal, expected, got = failure
+        if block is not None:
+            port = self.header.tap[signal] if self.header.tap else signal
+            return f"{kind} TAP block {block} cycle {cycle} {port} expected {expected} got {got}"
         if chain is not None:
             instance = self.chains[int(chain)][int(index)] if 0 <= int(index) < len(self.chains[int(chain)]) else "?"
             return f"{kind} pattern {pattern} chain {chain} index {index} ({instance}) expected {expected} got {got}"
@@ -126,6 +142,10 @@ class Result:
         self.unknowns = 0
         self.first_mismatch = -1
         self.first_unknown = -1
+        self.tap_blocks = 0
+        self.tap_bits = 0
+        self.first_tap_mismatch = -1
+        self.first_tap_unknown = -1
         self.failures = []
         self.seconds = 0.0
         self.log = None
@@ -163,8 +183,9 @@ def finish(process, handle, log_path, timeout, tag=None, began=None):
         if verdict:
             fields = verdict.groups()
             result.verdict = fields[0].lower()
-            (result.patterns, result.bits, result.unload_bits, result.output_bits, result.mismatches,
-             result.unknowns, result.first_mismatch, result.first_unknown) = (int(field) for field in fields[1:])
+            (result.patterns, result.bits, result.unload_bits, result.output_bits, result.tap_blocks, result.tap_bits,
+             result.mismatches, result.unknowns, result.first_mismatch, result.first_tap_mismatch,
+             result.first_unknown, result.first_tap_unknown) = (int(field) for field in fields[1:])
         elif line.startswith("scan-patterns: FAIL"):
             result.message = line[len("scan-patterns: FAIL "):]
         if tag and line.startswith("scan-patterns:") and not failure:
