@@ -109,7 +109,7 @@ RULES = """Rules
   DT: in a cell of the fan-in of the flip-flops off the chains or of the outputs they reach, and detected at tdo
     or tdo_en by the TAP test in three-valued sequential simulation, with the unreset state at X. A fault seen
     only as X, whose machine never clocks an unreset flip-flop, is simulated again for each power-up value of
-    that flip-flop, and counts only if both are detected.
+    that flip-flop and of every clock gate latch that never opens, and counts only if every part is detected.
   UT before AT: a pin of those cells that tie cells alone hold at the stuck value.
   AT: not detected, in a cell of the fan-in of the flip-flops off the chains or of the outputs they reach.
   U classes need quaigh's verdict in every part that holds the fault. UT: the pin sits at the stuck value in
@@ -229,7 +229,7 @@ def main():
             elif tap == "1" and tap_graded.get((instance, pin, value), (0, "-", "-"))[0]:
                 detections, block, proof = tap_graded[(instance, pin, value)]
                 kind = "DT"
-                cause = "on both power-up values of a stopped flip-flop" if proof.startswith("split:") else \
+                cause = "on every power-up value of a stopped flip-flop" if proof.startswith("split:") else \
                     "in three-valued simulation"
                 first_text = "t" + block
             elif tap == "1" and tie == str(value):

@@ -192,15 +192,7 @@ def block_program(sequence, number, data_bits):
     sequence.to_idle()
 
 
-# Network of the cells that feed the TAP
-class Model:
-    def __init__(self):
-        self.cells = []
-        self.flops = []
-        self.net_index = {}
-        self.outputs = {}
-
-
+# Netlist, chains and the cells that feed the TAP
 def build_model(args):
     cells = read_cells(args.cells)
     netlist = read_netlist(args.netlist)
@@ -740,11 +732,11 @@ def main():
     say(f"{len(detections)} of {len(faults)} TAP pin faults detected with the unreset state at X")
 
     # Depth of each flip-flop from tdo and tdo_en, through the flip-flops that its output feeds
-    feeds = collections.defaultdict(set)
     flop_set = set(flops)
-    for name in flops:
-        cell = instances[name][1]
-        stack = [find(instances[name][2][pin][0]) for pin in cell.inputs if pin != cell.clock and instances[name][2].get(pin)]
+
+    def flops_behind(nets):
+        found = set()
+        stack = list(nets)
         seen_nets = set()
         while stack:
             net = stack.pop()
@@ -755,25 +747,21 @@ def main():
             if driver is None or driver[0] != "cell" or driver[1] not in tap_cells:
                 continue
             if driver[1] in flop_set:
-                feeds[driver[1]].add(name)
+                found.add(driver[1])
                 continue
-            source_cell = instances[driver[1]][1]
-            stack.extend(find(instances[driver[1]][2][pin][0]) for pin in source_cell.inputs
-                         if instances[driver[1]][2].get(pin) and not instances[driver[1]][2][pin][0].startswith("const:"))
-    observers = set()
-    for role in ("tdo", "tdo_en"):
-        stack = [find(args.ports[role])]
-        while stack:
-            net = stack.pop()
-            driver = drivers.get(net)
-            if driver is None or driver[0] != "cell":
-                continue
-            if driver[1] in flop_set:
-                observers.add(driver[1])
-                continue
-            source_cell = instances[driver[1]][1]
-            stack.extend(find(instances[driver[1]][2][pin][0]) for pin in source_cell.inputs
-                         if instances[driver[1]][2].get(pin) and not instances[driver[1]][2][pin][0].startswith("const:"))
+            connections = instances[driver[1]][2]
+            stack.extend(find(connections[pin][0]) for pin in instances[driver[1]][1].inputs
+                         if connections.get(pin) and not connections[pin][0].startswith("const:"))
+        return found
+
+    feeds = collections.defaultdict(set)
+    for name in flops:
+        cell, connections = instances[name][1], instances[name][2]
+        nets = [find(connections[pin][0]) for pin in cell.inputs
+                if pin != cell.clock and connections.get(pin) and not connections[pin][0].startswith("const:")]
+        for source in flops_behind(nets):
+            feeds[source].add(name)
+    observers = flops_behind([find(args.ports["tdo"]), find(args.ports["tdo_en"])])
     depth = {name: 0 for name in observers}
     frontier = list(observers)
     while frontier:
