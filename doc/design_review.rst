@@ -226,7 +226,9 @@ These were found on release 1.1, after sign-off.
      - Each ECO round splits the clock nets whose register pins read over the tree's slew target (130 ps) in
        the extraction, as global routing does on its estimates.
      - runs r19 and r22 on r17's stages: 110.4 ps at the slow corner in the clock report; run r24 from an
-       empty build folder: 123.2 ps
+       empty build folder: 123.2 ps, read on r25's databases (runs/r26_tap_test.rst): a leaf of `u_stage3`'s
+       gated clock that the clock tree stage clustered round PT1 (832 um), which no repair changed and which
+       stays under the split target, 18% under the limit
    * - J
      - A stricter copy of the kit's antenna deck, which counts a diode only where it joins at the checked
        layer, marked FB1's `A_ADDR[4]` (239.6 on Metal4, net26037) and PT1's `A_ADDR[7]` (229.2 on Metal2,

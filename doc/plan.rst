@@ -323,7 +323,8 @@ Test
 ----
 
 Every flip-flop except the TAP's own is on one of 16 scan chains (`scan_in[15:0]`, `scan_out[15:0]`), of equal
-length within 1%, ordered by placement. A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one
+length within 1%, ordered by placement. The TAP's logic is tested by a TAP test that follows the scan patterns
+(doc/test.rst, TAP test). A lockup latch (sg13g2_dllrq_1) goes wherever a chain passes from one
 clock domain to another, and no chain ends on a synchronizer's first stage. Flip-flops are mux-D scan cells.
 Clock gates are sg13g2_slgcp_1 with the test enable on `scan_en`. Scan connections must average at most 25 um
 a flip-flop, port wiring included. The port wiring alone takes about 8 um a flip-flop even with the three port

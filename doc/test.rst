@@ -4,7 +4,7 @@ GALLEY-FRC test
 `galley_frc` is tested through two separate paths. Its 7,429 scanned flip-flops stand on 16 mux-D scan chains
 that the tester shifts and captures at 20 MHz with `test_mode` held at 1. Its 12 SRAM macros are tested by
 memory BIST at the functional 120 MHz, which you start and read only through the IEEE 1149.1 TAP. The TAP's own
-flip-flops are on no chain.
+flip-flops are on no chain, and a TAP test that follows the scan patterns tests them.
 
 Three files are written for the tester by make targets, into `build/views` (the `VIEWS` folder):
 
@@ -653,7 +653,7 @@ Fault model
 
 The patterns target single stuck-at-0 and stuck-at-1 faults on every pin of every standard cell of the final
 netlist, uncollapsed: 344,524 pin faults on 52,899 logic cells, flip-flops, latches, clock gates and ties
-included (run r24). Structural equivalence collapsing (buffers and inverters, the controlling value of AND and
+included (runs r24 and r26). Structural equivalence collapsing (buffers and inverters, the controlling value of AND and
 OR gates, nets with one load) merges them into 223,191 collapsed faults, which are given for comparison only. The
 161,589 fillers, taps, antenna diodes and decaps have no logic pins and carry no faults. Following "Diagnostic-Driven
 Automatic Test Pattern Generation with Pin-Fix Fault Injection" (Section III.A), every figure below counts the
@@ -669,6 +669,7 @@ are transparent while their enable is low and take part only in the shift. The 1
 their outputs are unknown (X) to the tester and their inputs are not observed, except through the fold of
 their pins (see Macro observation). The 155 flip-flops of the TAP
 are not on a chain: 33 are held in reset and 122 (`u_tap.data_shift`) have no reset and hold unknown values.
+The TAP's cells are graded by the TAP test instead, on a sequential model of their own (see TAP test).
 
 `scripts/atpg/liberty_gates.py` generates the cell-to-gate conversion from the Liberty functions of the kit's
 typical view at run time. `scripts/atpg/netlist_model.py` builds the model from the final netlist and the chain
@@ -680,23 +681,96 @@ Generation
 The ATPG is quaigh 0.0.5 from crates.io (`quaigh atpg`: random patterns, then a SAT check of each remaining
 fault). `make atpg` installs it into the build folder with cargo. Release 0.0.6 does not build here, because
 its SAT solver crate fetches its sources from GitHub at build time. On the whole model of 220,000 gates,
-quaigh's SAT step took about 0.1 s a fault, so the model is split into 36 parts, each holding the whole input
+quaigh's SAT step took about 0.1 s a fault, so the model is split into 39 parts, each holding the whole input
 cone of its outputs, and quaigh runs on each part with seed 1. The parts' patterns are merged, compacted and
 graded by the project's own fault simulator (`scripts/atpg/fault_sim.cpp`: three-valued, 64 patterns a word,
 no fault dropping). On every part the simulator reproduces the detected count that quaigh prints, and every
 known expected response agrees with `quaigh simulate` on the whole model.
 
 quaigh's own proofs of undetectability are not sound on this model. Of 3,757 faults that its parts left
-undetected with no structural reason in run r24, `quaigh equiv --sat-only` on each fault's output cone found
+undetected with no structural reason in runs r24 and r26, `quaigh equiv --sat-only` on each fault's output cone found
 2,391 testable, and its patterns (packed into 484) are added before the final compaction. A fault is therefore
 called redundant only where the equivalence check proves it so, and tied, unused and blocked faults also need a
 structural proof.
 
+TAP test
+~~~~~~~~
+
+The scan patterns hold the TAP in Test-Logic-Reset, so its cells are tested by a TAP test of six blocks that
+follows the last scan pattern in the pattern file. Each block loads the chains and then runs about 1,030 TAP
+cycles with `scan_en` at 0 and the core clocks stopped, so the chain flip-flops hold the controller side of the
+TAP (the BIST done flag, run flag, start acknowledge, pass flag and the 120 result bits) at the loaded values.
+Every block runs the same program with its own `tdi` bits:
+
+#. a reset by `trst_n`, then IDCODE shifted out with a pause in the middle of the scan;
+#. MBIST_STATUS, captured and shifted through twice, with a pause;
+#. MBIST_CTRL: a start, read-backs with random data, and a capture without a shift;
+#. every other instruction code, each with a 5-bit data scan;
+#. IDCODE selected again, then Test-Logic-Reset entered from Shift-DR with five `tms` ones;
+#. a reset by `trst_n` in the middle of a MBIST_STATUS shift, and one with a start pending;
+#. a walk of 48 random `tms` cycles, and back to Run-Test/Idle.
+
+The blocks take all 32 moves of the TAP controller. The loads differ in the control bits and the results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Results and the rest of the load
+     - Done
+     - Acknowledge
+   * - 1
+     - random
+     - 1
+     - 0
+   * - 2
+     - the complement of block 1
+     - 1
+     - 0
+   * - 3
+     - random
+     - 0
+     - 0
+   * - 4
+     - random
+     - 1
+     - 1
+   * - 5
+     - the complement of block 4
+     - 1
+     - 0
+   * - 6
+     - random
+     - 0
+     - 1
+
+`scripts/atpg/tap_test.py` generates the blocks and grades them. It builds a sequential model of the cells that
+the capture model marks as the TAP's (the fan-in of the flip-flops off the chains and of the outputs they
+reach), from the same Liberty functions, with the chain flip-flops that feed it as loaded inputs. Each TAP pin
+fault is a machine of its own, one bit of a wide word beside the good machine, and all of them are simulated
+together in three-valued logic, with the clock gate's latch and the flip-flops' asynchronous resets modelled.
+The unreset data register starts at X. `tdo` and `tdo_en` are compared after every falling edge of `tck`, and a
+fault is detected (class DT) where a known good value meets the opposite known value. The generator checks that
+the good machine shifts the IDCODE 0x10F3C001 out in every block, and it fails on a `trst_n` reset with `tms`
+low.
+
+A flip-flop of the data register whose clock stops keeps its power-up value, which three-valued simulation
+leaves at X. A fault that is seen only as X at `tdo` is therefore simulated again, split on the power-up value of
+one unreset flip-flop that its machine never clocks (the one nearest `tdo`), and on the value of the clock
+gate's latch where that latch never opens. It is detected only if every part of the split is detected, so the
+detection holds for any power-up state. This proves the faults that stop the data register's clock (its CLK pins,
+the buffers of `tck` and of the gated clock in front of them, and the clock gate's pins).
+
+On release 1.2's netlist (run r26) the TAP test detects 4,777 of the 5,136 pin faults in these cells, 621 of
+them through the split, and the grade takes 214 s. Of the rest, 244 are tied by tie cells, 99 stay untestable and
+16 are detected by the chain test.
+
 Fault classes
 ~~~~~~~~~~~~~
 
-The table comes from `make atpg` on the final netlist of run r24 (682 s on 5 cores). Each fault falls in the
-first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
+The table comes from `make atpg` on the final netlist of release 1.2 (run r26 on r25's database, 1,056 s on 5
+cores). Each fault falls in the first class that holds for it, in the order DC, DS, DT, UT for the TAP's cells,
+AT, UT, UU, UB, UR, AM.
 
 .. list-table::
    :header-rows: 1
@@ -713,10 +787,14 @@ first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
        Q and SCD to `scan_out` (36,096), the clock paths of chain flip-flops (26,330), the value that holds a
        chain flip-flop's reset (11,829), the value that takes SCE low in shift (10,457), clock gate SCE stuck at
        0 (168), lockup latches (48)
+   * - DT, detected by the TAP test
+     - 4,692
+     - three-valued sequential simulation of the TAP test at `tdo` and `tdo_en`, with the unreset state at X
+       (4,071), and on every power-up value of a stopped flip-flop (621)
    * - UT, undetectable, tied
-     - 14,653
+     - 14,897
      - resets and `test_mode` held by the tester (8,094, mostly RESET_B stuck at 1 behind `core_rst_n`), and
-       tie cells and the pins they hold (6,559)
+       tie cells and the pins they hold (6,803, of them 244 on the TAP data register's tied resets)
    * - UU, undetectable, unused
      - 0
      - every cell output reaches a scan cell, an output or a macro input
@@ -733,9 +811,10 @@ first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
        (2,042), the two-port read data registers' inputs (960), and the single-port multiplexers' A_DOUT
        inputs (144)
    * - AT, ATPG-untestable, TAP
-     - 5,035
-     - the 947 cells that feed the TAP's 155 flip-flops and their outputs, held in Test-Logic-Reset or
-       left unreset
+     - 99
+     - faults in the TAP's 947 cells that the TAP test does not detect: 30 RESET_B pins stuck at 1, whose
+       reset the synchronous return to IDCODE in Test-Logic-Reset or a re-sampled constant hides, and 69
+       others, mostly in the pass flag's reduction of the 12 fail bits
    * - not detected (aborted or undecided)
      - 0
      -
@@ -743,7 +822,7 @@ first class that holds for it, in the order DC, DS, AT, UT, UU, UB, UR, AM.
 Coverage
 ~~~~~~~~
 
-Fault coverage is the detected faults (DS and DC) over all pin faults. Test coverage leaves the undetectable
+Fault coverage is the detected faults (DS, DC and DT) over all pin faults. Test coverage leaves the undetectable
 faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable ones in it.
 
 .. list-table::
@@ -751,20 +830,40 @@ faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable 
 
    * - Figure
      - Value
-   * - fault coverage, 318,061 of 344,524
-     - 92.32%
-   * - test coverage, 318,061 of 328,204
-     - 96.91%, against the specification's target of 98%
+   * - fault coverage, 322,753 of 344,524
+     - 93.68%
+   * - test coverage, 322,753 of 327,960
+     - 98.41%, against the specification's target of 98%
    * - scan patterns
      - 5,066 and the chain test
+   * - TAP test
+     - 6 blocks, 6,199 TAP cycles
    * - faults detected by at least 1, 3 and 5 scan patterns (fault simulation without dropping)
      - 259,900, 233,841 and 220,911
+   * - faults detected by at least 1, 3 and 5 of the TAP test's blocks
+     - 4,692, 3,795 and 3,541
    * - defect level, Williams-Brown, with an assumed yield of 90%
-     - 8,060 ppm
+     - 6,636 ppm
 
-The test coverage misses the target by 1.1 points. On release 1.1's netlist (run r17) it was 95.30%, with 9,704
-faults in the macro shadow. The fold of the macro pins (Macro observation) took the shadow to 5,108 faults and
-the coverage to 96.91%. What still counts against it:
+The test coverage meets the target by 0.41 points (about 1,340 faults). It rose in three steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and patterns
+     - Test coverage
+     - What changed
+   * - release 1.1 (run r17)
+     - 95.30%
+     - first patterns, 9,704 faults in the macro shadow
+   * - run r24
+     - 96.91%
+     - the fold of the macro pins (Macro observation), shadow down to 5,108
+   * - release 1.2 (run r26 on r25's database)
+     - 98.41%
+     - the TAP test, and the tied TAP pins counted as tied
+
+What still counts against it:
 
 .. list-table::
    :header-rows: 1
@@ -773,10 +872,11 @@ the coverage to 96.91%. What still counts against it:
      - Faults
      - Points
      - What would close it
-   * - the TAP, held in Test-Logic-Reset and off the chains
-     - 5,035
-     - 1.5
-     - a graded TAP test (instruction and data register scans at `tdo`), or its data registers on the chains
+   * - TAP faults that the TAP test misses
+     - 99
+     - 0.03
+     - more TAP blocks (the pass flag with one failing macro); the RESET_B faults need a reset that no clock
+       edge follows
    * - tie cells on constant macro pins (unused DIN and BM of the read ports, A_DLY, B_DLY)
      - 1,962
      - 0.6
@@ -791,8 +891,6 @@ the coverage to 96.91%. What still counts against it:
      - a read-data bypass, which needs the macro clocked earlier to leave room for the multiplexer (+0.235 ns
        of slack in r24)
 
-The TAP alone is enough to miss the target, so 98% needs a TAP test or a change to the TAP's scan as well as
-the rest.
 
 The defect level uses DL = 1 - Y^(1 - T) from "Defect Level Prediction and the DO-RE-ME Test Method"
 (Equation 1), with T the fault coverage. That article shows the relation to be optimistic near full coverage,
@@ -804,14 +902,15 @@ Pattern file
 ~~~~~~~~~~~~
 
 `make views` writes `galley_frc_patterns.txt` and the ATPG report into `build/views` (through `make atpg`, about
-17 minutes). The file is plain text, one record a line, with `#` starting a comment:
+18 minutes). The file is plain text, one record a line, with `#` starting a comment. Its format is version 2,
+which adds the TAP blocks to version 1:
 
 .. list-table::
    :header-rows: 1
 
    * - Record
      - Meaning
-   * - `format galley_frc-scan-patterns 1`, `design`, `netlist PATH SHA256`
+   * - `format galley_frc-scan-patterns 2`, `design`, `netlist PATH SHA256`
      - the format, and the netlist that the patterns were made from
    * - `period_ns 50`, `clocks core_clk ring_clk`, `scan_enable scan_en`
      - the tester cycle, the clocks pulsed together in every shift cycle and once in capture, and the scan enable
@@ -829,6 +928,14 @@ Pattern file
      - the inputs applied in capture, the outputs expected before the pulse (X is not compared), and the pulse
    * - `unload C BITS`
      - the value each flip-flop holds after the capture pulse (X is not compared)
+   * - `tap tck tms tdi trst_n tdo tdo_en`
+     - the TAP's clock, mode select, data in, reset, data out and data out enable
+   * - `tap_test K`, `end`
+     - TAP block K, after the last scan pattern; it holds 16 `load` records and a `force` record
+   * - `cycles N`, `tms BITS`, `tdi BITS`, `trst_n BITS`
+     - the block's TAP cycles and the inputs of each, character i for cycle i
+   * - `tdo BITS`, `tdo_en BITS`
+     - the outputs expected after the falling edge of `tck` in each cycle (X is not compared)
 
 Character i of a load or unload string belongs to the chain element with index i in the chain table, counting
 flip-flops from 0 at `scan_in`. The last character is the first bit that `scan_out` shows. Every load and
@@ -842,12 +949,23 @@ follows:
 
 The chain test loads 0011 repeated, gives no capture pulse, and expects the same bits back.
 
+Apply a TAP block as follows:
+
+#. Load its chains as for a scan pattern, with the constants held (`trst_n` 0, `tck` 0, `tms` 1). The first
+   block's load unloads the last scan pattern. A TAP block has no capture and no unload.
+#. Set `scan_en` to 0, keep the core clocks at 0 and apply `force`. `tck`, `tms`, `trst_n` and `tdi` now follow
+   the block.
+#. In each cycle, apply `tms`, `tdi` and `trst_n` with `tck` low, raise `tck`, lower it, and compare `tdo` and
+   `tdo_en`.
+
 Test time
 ~~~~~~~~~
 
 With the unload overlapping the next load, a pattern costs 475 shift cycles and one capture cycle, and the last
-unload 475 more. The 5,067 patterns of run r24, the chain test included, take 5,068 x 475 + 5,067 = 2,412,367
-cycles of 50 ns, or 120.6 ms a part at 20 MHz.
+unload 475 more. The 5,067 patterns of run r26, the chain test included, take 5,068 x 475 + 5,067 = 2,412,367
+cycles of 50 ns. The first TAP block's load takes the place of that last unload, and the other five loads and
+the 6,199 TAP cycles add 8,574 cycles, one `tck` cycle a tester cycle. In all that is 2,420,941 cycles, or
+121.0 ms a part at 20 MHz.
 
 Validation
 ~~~~~~~~~~
@@ -858,12 +976,18 @@ procedure above, and compares every expected bit. It runs at zero delay on cell 
 nonblocking assignments, so the zero-delay clock tree cannot race the data. Verilator (two states) runs every
 pattern twice, once with the macro outputs and the flip-flops' power-up state at 0 and once at 1 and random.
 Icarus (four states) runs the chain test and a random sample, with the macro outputs at X, and fails on an
-unknown at any compared bit.
+unknown at any compared bit. Verilator runs the TAP blocks after the patterns in both of its runs, and Icarus
+runs all of them in one run of their own. In a TAP cycle the bench applies the inputs at the start of the
+period, raises `tck` at a quarter and lowers it at four fifths, so that the inputs change 10 ns after the
+falling edge, and compares `tdo` and `tdo_en` at nine tenths.
 
 `make fault-injection` draws a random sample (seed 1) of faults that the ATPG calls detected and of faults that it
-calls undetectable or untestable, injects each at its pin (the pin's own wire inside the cell model, or the net
-for an output pin), and runs the patterns. Every fault called detected must fail a compare. `make scan-patterns`
-runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the final database.
+calls undetectable or untestable, and then 50 faults that the TAP test detects. It injects each at its pin (the
+pin's own wire inside the cell model, or the net for an output pin). A scan-detected fault runs the chain test
+and its first detecting pattern, a TAP-detected fault the chain loads and TAP cycles of all six blocks, and any
+other fault every pattern and every TAP block. Every fault called detected must fail a compare, and no other
+fault may. `make scan-patterns` runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -871,6 +995,23 @@ runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the f
    * - Check
      - Run
      - Result
+   * - every pattern and TAP block in Verilator, macro outputs and power-up state at 0, then at 1 and random
+     - `make pattern-sim` on release 1.2's netlist and patterns (run r26, `make scan-patterns`)
+     - PASS twice: 5,067 patterns and 6 TAP blocks, 37,653,045 scan bits and 12,392 TAP bits a run, 0 mismatches,
+       180 s and 194 s
+   * - chain test, 599 random patterns and the 6 TAP blocks in Icarus, macro outputs at X, in ten parallel runs
+     - the same
+     - PASS: 4,458,768 scan bits and 12,392 TAP bits, 0 mismatches, 0 unknown at a compared bit, 1,592 to
+       1,913 s a run; the whole target took 2,417 s on 10 cores
+   * - faults injected at pins, full size
+     - `make fault-injection` on release 1.2's netlist and patterns (run r26)
+     - FAIL, one disagreement: 257 faults (73 DS, 27 DC, 50 DT, 68 UT, 5 UB, 6 UR, 23 AM, 5 AT). All 150
+       detected ones fail a compare. AM fault `_45770_/A` stuck at 0 fails a compare in Verilator and only as an
+       unknown in Icarus. Like r24's `_45237_/A`, it is the `test_mode` side of a single-port read data
+       multiplexer (`u_pt0`, bit 6), so the fault passes A_DOUT to the register, and Verilator holds the macro
+       outputs at 0. 9 DC faults and 6 DT faults (stopped clocks of the TAP data register, detected through the
+       split on power-up values) fail in Icarus only on unknown bits. 3,216 s on 10 cores; `make scan-patterns`
+       took 6,689 s in all
    * - every pattern in Verilator, macro outputs and power-up state at 0, then at 1 and random
      - `make pattern-sim` on r24's netlist and patterns (`make scan-patterns`)
      - PASS twice: 5,067 patterns, 37,653,045 bits a run, 0 mismatches, 134 s and 141 s
@@ -881,9 +1022,10 @@ runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the f
    * - every pattern in Verilator, twice, and 120 patterns in Icarus
      - `make pattern-sim` on r17's netlist and patterns (release 1.1)
      - PASS: 35,786,557 bits a Verilator run and 856,256 in Icarus, 0 mismatches, 0 unknown
-   * - faults injected at pins, small case
+   * - faults injected at pins, small cases
      - `make patsim-ci`
-     - 202 faults (63 DS, 37 DC, 97 UT, 5 UR): every detected one fails a compare, no undetectable one does
+     - 202 faults (63 DS, 37 DC, 97 UT, 5 UR) on the header_parser case and 250 (27 DS, 73 DC, 50 DT, 83 UT, 17
+       AT) on the TAP case: every detected one fails a compare, no other one does
    * - faults injected at pins, full size
      - `make fault-injection` on r24's netlist and patterns (`make scan-patterns`)
      - FAIL, one disagreement: 203 faults (73 DS, 27 DC, 55 UT, 5 UB, 5 UR, 19 AM, 19 AT). All 100 detected
@@ -900,12 +1042,15 @@ runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the f
        bits. 3,905 s on 6 cores. The sample was drawn from the fault list before the 8,002 faults seen only at
        macro inputs moved from UU to AM, and 28 of the 34 AM faults are among them.
 
-Each check is first shown failing on a bad input: a pattern file with one expected bit flipped, a fault that the
-patterns miss listed as detected, a short unload, a pattern file for another netlist and an open constant
-(tests/cases/patsim_*), and for the ATPG a cell without a Liberty function, a wrong detected count, a broken
-chain, a wrong clock domain, a wrong response and an unknown flip-flop (tests/cases/atpg_*). `make test` runs the
-converter, quaigh, the fault simulator, the pattern simulation and the injection check on a small case that it
-builds from `rtl/header_parser.sv` (440 cells, 176 scan flip-flops on two chains) in about two minutes.
+Each check is first shown failing on a bad input: a pattern file with one expected bit flipped, one expected
+`tdo` bit flipped, a fault that the patterns miss and one that the TAP blocks miss listed as detected, a short
+unload, a pattern file for another netlist and an open constant (tests/cases/patsim_*), for the ATPG a cell
+without a Liberty function, a wrong detected count, a broken chain, a wrong clock domain, a wrong response and an
+unknown flip-flop (tests/cases/atpg_*), and for the TAP test an IDCODE that the RTL does not hold and a done flag
+taken from a flip-flop off the chains. `make test` runs the converter, quaigh, the fault simulator, the TAP test,
+the pattern simulation and the injection check on two small cases that it builds, one from
+`rtl/header_parser.sv` (440 cells, 176 scan flip-flops on two chains) and one from the TAP with 124 scan
+flip-flops in front of its controller side (tests/cases/tap_case.sv), in about four minutes.
 
 What is not covered
 -------------------
@@ -917,6 +1062,7 @@ that the gate's enable falls at some time during the chain test. RESET_B stuck a
 counts as tied, because the tester holds the resets released, and no pattern pulses a reset. The macros are not
 on the chains. Their input pins are observed through the fold, but the tie cells on constant pins, the buffers
 in front of pins that no moved tap reaches and the two-port read data registers' inputs stay in the shadow
-(class AM). The TAP's logic is exercised by the memory BIST sequence but not graded for faults. Memory BIST applies
+(class AM). The TAP test grades only what `tdo` and `tdo_en` show, not the start request that the core
+receives, and 621 of its detections rest on the split on power-up values (see TAP test). Memory BIST applies
 March C- at 120 MHz and detects the faults that March C- detects, with no retention test. The TAP has no
 boundary-scan register.

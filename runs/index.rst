@@ -136,6 +136,14 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 0 (routing and DRC); 0 antenna nets
      - 1,005,401 (r24)
+   * - `r26 <r26_tap_test.rst>`_
+     - the TAP test and the stuck-at validation on r25's final database (`make scan-patterns`), no flow stage
+     - 0.00 (r25's database)
+     - 0.00
+     - +0.055
+     - 0
+     - 0
+     - 1,005,401 (r25, equal to r24)
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
 `signoff run signoff/galley_frc.toml --record` (run r24), and the sign-off check `record` compares every later

@@ -14,8 +14,8 @@ Release 1.2 is signed off. A clean checkout of 1ade358 with an empty build folde
 from `make signoff`, and `signoff run signoff/galley_frc.toml --release` on its database gave SIGNOFF PASS. Since
 release 1.1 the memory wrappers fold their macro pins onto scan flip-flops in test mode, the capture mode times
 `scan_en`, the repair rounds split slow clock leaves and buffer macro inputs by their own antenna metal, and
-stuck-at patterns are generated and validated. The stuck-at test coverage, 96.91%, is still under its target
-(see Open).
+stuck-at patterns and a TAP test are generated and validated. The stuck-at test coverage is 98.41% against the
+target of 98% (`make atpg` on r25's database, run r26).
 
 ## Targets
 
@@ -26,7 +26,7 @@ stuck-at patterns are generated and validated. The stuck-at test coverage, 96.91
 | memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r24 |
 | setup, every mode, slow corner | 0 | +0.256 ns | r24 |
 | hold, every mode, slow and fast corners | 0 | +0.055 ns | r24 |
-| clock slew at registers | 150 ps, kept 5% under (142.5 ps) | 91.2 ps (typical corner), 123.2 ps (slow corner), clock report | r24 |
+| clock slew at registers | 150 ps, kept 5% under (142.5 ps) | 91.2 ps (typical corner), 123.2 ps (slow corner), clock report; cause read on r25 (runs/r26_tap_test.rst) | r24 |
 | core_clk skew at port registers | 0.5 ns | 0.30 ns (slow corner, clock report) | r24 |
 | cells after scan | about 31,000 (planned 34,500 from r01) | 35,478 without buffers and ties | r24 |
 | utilization on the routed design | 53% | 53.65% | r24 |
@@ -38,16 +38,17 @@ stuck-at patterns are generated and validated. The stuck-at test coverage, 96.91
 | scan wire a flip-flop, port wiring included | 25 um | 21.8 um | r24 |
 | line and branch coverage | 90% | 97.1% and 94.6% | r24 |
 | DRC, LVS, routing, antennas | clean | clean, no antenna net | r24 |
-| stuck-at test coverage, uncollapsed pin faults | 98% | 96.91% (TAP and macro shadow, see Open); 95.30% on r17 before the macro fold | `make atpg` on r24 |
-| stuck-at fault coverage | | 92.32% of 344,524 pin faults | `make atpg` on r24 |
-| scan patterns and test time at 20 MHz | | 5,066 and the chain test, 2,412,367 cycles (120.6 ms) | `make atpg` on r24 |
-| patterns simulated on the final netlist | every pattern | 5,067 in Verilator (twice, 37.7 M bits a run), 600 in Icarus (4.5 M bits), 0 mismatches, 0 unknown | `make pattern-sim` on r24 |
-| faults injected at pins | 100 detected, 100 undetectable or untestable | 203 injected: all 100 detected ones fail a compare; one of the 103 others, an AM fault, fails in Verilator with the macro outputs at 0 (see Open) | `make fault-injection` on r24 |
+| stuck-at test coverage, uncollapsed pin faults | 98% | 98.41%; 96.91% on r24 before the TAP test, 95.30% on r17 before the macro fold | `make atpg` on r25's database (r26) |
+| stuck-at fault coverage | | 93.68% of 344,524 pin faults | `make atpg` on r25's database (r26) |
+| scan patterns, TAP test and test time at 20 MHz | | 5,066 and the chain test, 6 TAP blocks of 6,199 TAP cycles, 2,420,941 cycles (121.0 ms) | `make atpg` on r25's database (r26) |
+| patterns simulated on the final netlist | every pattern | 5,067 and the 6 TAP blocks in Verilator (twice, 37.7 M scan bits and 12,392 TAP bits a run), 600 and the TAP blocks in Icarus (4.5 M bits), 0 mismatches, 0 unknown | `make pattern-sim` on r25's database (r26) |
+| faults injected at pins | 100 detected, 100 undetectable or untestable | 257 injected: all 150 detected ones (50 of them by the TAP test) fail a compare; one of the 107 others, an AM fault, fails in Verilator with the macro outputs at 0 (see Open) | `make fault-injection` on r25's database (r26) |
 | scan_en to SCE pins in capture | 0 | setup +22.5 ns, hold +5.1 ns, 7,762 SCE pins | `make scan-enable` on r24 |
 | slew and capacitance limits | Liberty's | no pin over | r24 |
 
 Each figure of r24 comes from its `make signoff` and its `--record` run, both from an empty build folder, recorded
-in runs/r23_r25_macro_observation.rst.
+in runs/r23_r25_macro_observation.rst. The stuck-at figures of r26 come from `make scan-patterns` on r25's final
+database, recorded in runs/r26_tap_test.rst.
 
 ## RTL freeze
 
@@ -67,13 +68,13 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,coverage,mutants`, the bound checks, the flow through global placement with its checks (`make ci-flow`), the bad cases of those checks, the four-state simulation, `signoff run --early` on the placed database, the floorplan check, the macro fold bench (`make macro-fold`), and the ATPG and pattern simulation on a small case (`make atpg-ci`, `make patsim-ci`) |
+| `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,coverage,mutants`, the bound checks, the flow through global placement with its checks (`make ci-flow`), the bad cases of those checks, the four-state simulation, `signoff run --early` on the placed database, the floorplan check, the macro fold bench (`make macro-fold`), and the ATPG, TAP test, pattern simulation and fault injection on two small cases, one of them with the TAP (`make atpg-ci`, `make patsim-ci`) |
 | `make place` | synthesis, floorplan, power grid, placement, placed timing reports and the picture, in `build/flow/galley_frc` |
 | `make final` | the flow on to scan, clock tree, global and detailed routing, repair on the routed database in up to three rounds, the final database, netlist, SPEF (nominal, and copies scaled for the slow and fast corners) and GDS |
 | `make signoff` | `make final`, the project's own checks (`check-scan`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`, `scan-enable`) and every sign-off check, into `build/signoff/full`; 1 h 38 min from an empty build folder with `THREADS=8` (runs r18 and r25) |
 | `make views` | the hand-off views from the final database into `build/views`: GDS, LEF, Liberty for three corners, netlists, SPEF, the SDC of each mode, the scan definition, the stuck-at patterns with their ATPG report, and the BIST SVF, and their read-back check |
-| `make atpg` | stuck-at ATPG on the final netlist into `build/atpg`: patterns, fault list and coverage report; 11 min with `ATPG_JOBS=5` (r24) |
-| `make scan-patterns` | `make atpg`, then `make pattern-sim` (every pattern in Verilator, 600 in Icarus, 42 min on 6 cores) and `make fault-injection` (62 min on 6 cores); 1 h 55 min in all on r24 |
+| `make atpg` | stuck-at ATPG and the TAP test on the final netlist into `build/atpg`: patterns, fault list and coverage report; 18 min with `ATPG_JOBS=5` (r26) |
+| `make scan-patterns` | `make atpg`, then `make pattern-sim` (every pattern and TAP block in Verilator, 600 patterns and the TAP blocks in Icarus, 40 min with `PATSIM_JOBS=10`) and `make fault-injection` (54 min with `PATSIM_JOBS=10`); 1 h 51 min in all on r25's database (r26) |
 | `make scan-enable` | capture-mode timing from `scan_en` to every SCE pin of the final database (part of `make signoff`) |
 | `make strict-antenna` | the kit's antenna deck, made stricter in the build folder, on the final GDS; 13 min on r24 |
 | `make bound-checks` | the bench against the RTL with the assertions and planted fault of `tb/tb_bound_checks.svh` (part of `make test`) |
@@ -109,33 +110,36 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 | `bound-checks` | `mk/bound_checks.mk` | no ring header taken in reset, and BIST results kept through a core reset (bound into the RTL) |
 | `scan-def`, `bist-svf` | `scripts/scan_def.tcl`, `scripts/bist_svf.py` | chains traced in the final database against the scan report; the BIST sequence from the TAP's RTL |
 | `views-check` | `scripts/views/check_views.py` and the read-back scripts | LEF and Liberty read back as a macro, the netlist's cells in the GDS |
-| `atpg`, `atpg-ci` | `scripts/atpg/` | the ATPG model from the Liberty functions, quaigh's detected counts reproduced by the own fault simulator, responses against `quaigh simulate`, chains and clock domains against the chain report |
-| `pattern-sim`, `fault-injection`, `patsim-ci` | `scripts/patsim/`, `tb/scan_patterns_tb.v` | every expected bit of the patterns through the chains of the netlist, no unknown on a compared bit, and every fault called detected failing a compare when injected at its pin |
+| `atpg`, `atpg-ci` | `scripts/atpg/` | the ATPG model from the Liberty functions, quaigh's detected counts reproduced by the own fault simulator, responses against `quaigh simulate`, chains and clock domains against the chain report, the TAP test's IDCODE and its control bits traced to chain flip-flops |
+| `pattern-sim`, `fault-injection`, `patsim-ci` | `scripts/patsim/`, `tb/scan_patterns_tb.v` | every expected bit of the patterns and TAP blocks through the chains and TAP of the netlist, no unknown on a compared bit, and every fault called detected failing a compare when injected at its pin |
 | `scan-enable` | `scripts/scan_enable_report.tcl` | every SCE pin timed from `scan_en` in capture, with its worst setup and hold slack |
 | `strict-antenna` | `scripts/strict_antenna.sh` | no place over a ratio of 220 in the stricter antenna deck |
 | `macro-fold` | `tb/unit/macro_fold_tb.sv`, `mk/macro_fold.mk` | the wrappers' test-mode fold of the macro pins against doc/test.rst, Macro observation |
 
 ## Open
 
-signoff/pending holds one row, the project's own: the stuck-at test coverage of 96.91% (`make atpg` on run r24)
-against the specification's 98%. The fold of the macro pins in test mode took it from 95.30%. The TAP, held in
-Test-Logic-Reset and off the chains, costs 1.5 points alone. Tie cells on constant macro pins cost 0.6, buffers
-in front of macro pins that no moved tap reaches 0.6, and the two-port read data registers' inputs 0.3.
-doc/test.rst, Coverage, gives what would close each.
+signoff/pending is empty. The stuck-at test coverage meets its target since the TAP test (run r26): 98.41%
+against 98%. What still counts against it is listed in doc/test.rst, Coverage: the macro shadow (5,108 faults,
+1.6 points) and 99 TAP faults that the TAP test misses.
 
-`make fault-injection` on r24 fails on one of its 203 faults. `_45237_/A` stuck at 0 (class AM) is the
-`test_mode` side of a single-port read data multiplexer, so the fault passes the macro's output to the register.
-Verilator holds the macro outputs at 0 and sees a mismatch, where the ATPG and Icarus have X. The class allows a
-detection with known macro outputs, and the check does not yet.
+`make fault-injection` on r25's database (run r26) fails on one of its 257 faults, as it did on r24.
+`_45770_/A` stuck at 0 (class AM) is the `test_mode` side of a single-port read data multiplexer, so the fault
+passes the macro's output to the register. Verilator holds the macro outputs at 0 and sees a mismatch, where the
+ATPG and Icarus have X. The class allows a detection with known macro outputs, and the check does not. The
+injection also runs the TAP-detected faults that rest on the split on power-up values with the power-up state at
+0 only, and Icarus sees them only as unknowns.
 
 The ATPG tool's own undetectability proofs were wrong for 2,391 faults on this design, so only faults that
-`quaigh equiv` proves are counted as redundant. The kit's extra DRC rules and density were not run: the sign-off
-configuration sets `extra_rules = false`, since they take over an hour on a core of this size. The stricter
-antenna deck is not part of `make signoff` (r24: two places over 200, none over 220, by `make strict-antenna`),
-and the repair rounds do not stop on an antenna net that they leave, which sign-off's antenna check finds. The
-clock slew at registers rose from 110.4 ps (r22) to 123.2 ps (r24) at the slow corner, and its cause was not
-read. Known weaknesses are listed in doc/plan.rst, Verification, in doc/test.rst, What is not covered, and the
-flow's in the run records (runs/r23_r25_macro_observation.rst for the last runs).
+`quaigh equiv` proves are counted as redundant. 621 of the TAP test's detections rest on a split on the power-up
+value of a stopped flip-flop (doc/test.rst, TAP test), and the TAP test does not grade the start request that the
+core receives. The kit's extra DRC rules and density were not run: the sign-off configuration sets
+`extra_rules = false`, since they take over an hour on a core of this size. The stricter antenna deck is not part
+of `make signoff` (r24: two places over 200, none over 220, by `make strict-antenna`), and the repair rounds do
+not stop on an antenna net that they leave, which sign-off's antenna check finds. The clock slew at registers
+rose from 110.4 ps (r22) to 123.2 ps (r24) at the slow corner; the cause, read on r25's databases, is a long
+leaf of the clock tree's clustering, not a repair (runs/r26_tap_test.rst). Known weaknesses are listed in
+doc/plan.rst, Verification, in doc/test.rst, What is not covered, and the flow's in the run records
+(runs/r23_r25_macro_observation.rst and runs/r26_tap_test.rst for the last runs).
 
 ## Release
 
@@ -149,6 +153,9 @@ beside the commits in the repository where they were made.
 | 1.0 | 20957b8, tag `v1.0` | r09 | r09, on 20957b8 | not signed off: antenna, slack and electrical rows were open |
 
 1ade358 differs from c7d43c5 in runs/signoff.csv, signoff/pending, the test target, a log line of the
-observation stage, a comment of the repair rounds and the documents, and r25's final netlist and DEF equal r24's. Commits after
-1ade358 change documents and comments only. `make views` builds the hand-off views from the final database of a
-release's build.
+observation stage, a comment of the repair rounds and the documents, and r25's final netlist and DEF equal r24's.
+Commits after 1ade358 change the documents, signoff/pending, the ATPG, TAP test and pattern simulation scripts
+with their test cases, and one comment in `rtl/sram_2p_512x32.sv`. That comment is a flow input by content, so a
+checkout of a later commit runs the flow again from synthesis. No later commit was taken through `make signoff`.
+The stuck-at patterns and the TAP test of release 1.2 come from the later scripts on r25's database (run r26,
+`make scan-patterns`). `make views` builds the hand-off views from the final database of a release's build.
