@@ -18,7 +18,7 @@ PLACED_ODB := $(BUILD)/5_place.odb
 export BUILD DESIGN_JSON THREADS EXCHANGES
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-PROGRESS := { grep --line-buffered -E '^(flow|synth|floorplan|io|pdn|scan|clock|route|eco|final|check|report|FAIL)' || true; }
+PROGRESS := { grep --line-buffered -E '^(flow|synth|floorplan|io|pdn|spares|scan|clock|route|eco|final|check|report|FAIL)' || true; }
 STAMP := flow/lib/stamp.sh
 CONFIG := flow/$(BLOCK)/config.mk
 SETUP := flow/lib/setup.tcl $(CONFIG) $(SETTINGS)
@@ -37,13 +37,14 @@ REPORT_SDC_FILES := $(call sdc_reads,$(foreach mode,$(REPORT_MODES),constraints/
 
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-.PHONY: synth floorplan pdn global-place place reports picture scan clock-tree global-route detail-route route-eco final signoff \
+.PHONY: synth floorplan pdn global-place spares place reports picture scan clock-tree global-route detail-route route-eco final signoff \
   ci-flow check-floorplan check-scan clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global-place: $(BUILD)/4_gplace.odb
+spares: $(BUILD)/4_spares.odb
 place: $(BUILD)/5_place.odb reports picture
 reports: $(foreach mode,$(REPORT_MODES),$(BUILD)/reports/timing_placed_$(mode).txt)
 picture: $(BUILD)/$(BLOCK)_placed.png
@@ -65,7 +66,10 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/4_gplace.stamp: $(BUILD)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/lib/global_place.tcl $(SETUP) $(FLOW_SDC_FILES) -- "$$(openroad -version)"
 
-$(BUILD)/5_place.stamp: $(BUILD)/4_gplace.odb FORCE
+$(BUILD)/4_spares.stamp: $(BUILD)/4_gplace.odb FORCE
+	@$(STAMP) $@ $< flow/lib/spares.tcl $(SETUP) -- "$$(openroad -version)"
+
+$(BUILD)/5_place.stamp: $(BUILD)/4_spares.odb FORCE
 	@$(STAMP) $@ $< flow/lib/detail_place.tcl $(SETUP) $(FLOW_SDC_FILES) -- "$$(openroad -version)"
 
 $(BUILD)/6_report.stamp: $(BUILD)/5_place.odb FORCE
@@ -98,6 +102,12 @@ $(BUILD)/4_gplace.odb: $(BUILD)/4_gplace.stamp
 	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/4_gplace.log flow/lib/global_place.tcl | $(PROGRESS) \
 	  || { echo "flow: FAIL: global placement, see $(LOGS)/4_gplace.log"; exit 1; }; \
 	  echo "flow: global placement took $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/4_spares.odb: $(BUILD)/4_spares.stamp
+	@echo "flow: spare cells"
+	@start=$$(date +%s); $(OPENROAD) -log $(LOGS)/4_spares.log flow/lib/spares.tcl | $(PROGRESS) \
+	  || { echo "flow: FAIL: spare cells, see $(LOGS)/4_spares.log"; exit 1; }; \
+	  echo "flow: spare cells took $$(( $$(date +%s) - start )) s"
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
 	@echo "flow: repair and detailed placement"

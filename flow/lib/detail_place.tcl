@@ -1,7 +1,7 @@
 # Repair and detailed placement stage
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 4_gplace
+load_stage 4_spares
 read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
