@@ -78,7 +78,6 @@ set spare_cells {
 }
 set spare_tie_fanout 7
 set spare_clock core_clk
-set spare_scan_enable scan_en
 
 # Scan targets
 set scan_chains 16

@@ -120,10 +120,35 @@ set sites [lsort -command {apply {{a b} {
   expr {[lindex $a 1] != [lindex $b 1] ? [lindex $b 1] - [lindex $a 1] : [lindex $a 0] - [lindex $b 0]}
 }}} $sites]
 
-# Find the nets that a spare flip-flop joins
+# Find the ungated clock, and the scan enables that placement has buffered
 set clock_net [[$block findBTerm $spare_clock] getNet]
-set enable_net [[$block findBTerm $spare_scan_enable] getNet]
-if {$clock_net eq "NULL" || $enable_net eq "NULL"} { flow_fail "no net on $spare_clock or $spare_scan_enable" }
+if {$clock_net eq "NULL"} { flow_fail "no net on $spare_clock" }
+set enables {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$enable getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lappend enables [list $x $y [$enable getNet]]
+}
+if {![llength $enables]} { flow_fail "no scan flip-flop has its enable connected" }
+
+# Take the enable net of the nearest scan flip-flop whose net has a load to spare under the fanout limit of 8
+proc nearest_enable {site} {
+  set best ""
+  set best_distance ""
+  foreach enable $::enables {
+    set net [lindex $enable 2]
+    if {[llength [$net getITerms]] > 8} continue
+    set distance [reach $site $enable]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { flow_fail "no scan enable net has room for a spare flip-flop" }
+  return $best
+}
+
 lassign $::env(TIE_HI) tie_high_cell tie_high_pin
 lassign $::env(TIE_LO) tie_low_cell tie_low_pin
 
@@ -168,7 +193,7 @@ foreach site $sites {
     incr spare_count
     if {[$inst findITerm CLK] ne "NULL"} {
       [$inst findITerm CLK] connect $clock_net
-      [$inst findITerm SCE] connect $enable_net
+      [$inst findITerm SCE] connect [nearest_enable $site]
       tie [$inst findITerm D] 0
       tie [$inst findITerm RESET_B] 1
       continue
