@@ -38,7 +38,7 @@ REPORT_SDC_FILES := $(call sdc_reads,$(foreach mode,$(REPORT_MODES),constraints/
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 .PHONY: synth floorplan pdn global-place spares place reports picture scan clock-tree global-route detail-route route-eco final signoff \
-  ci-flow check-floorplan check-scan clean-flow FORCE
+  ci-flow check-floorplan check-scan check-final clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -223,13 +223,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.stamp
 # Floorplan and scan targets on the stitched database, chains included
 check-scan: $(BUILD)/5_scan.odb
 	@CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_scan.log scripts/check_floorplan.tcl | \
-	  grep --line-buffered -E '^(floorplan: [0-9]+ chains|FAIL|PASS|NOT CHECKED)'
+	  grep --line-buffered -E '^(floorplan: ([0-9]+ chains|spares)|FAIL|PASS|NOT CHECKED)'
 
 # Sign-off: the flow to GDS, the project's own checks on the final design, then every check of the sign-off command
 # A clean checkout starts with an empty build folder, so this rebuilds every stage; in a used one the content stamps
 # redo only the stages whose inputs changed. An own check that fails does not stop the others or the sign-off run.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS := check-scan four-state-final scan-shift bist-netlist utilization ir-drop-bist clock-report scan-enable
+OWN_CHECKS := check-scan check-final four-state-final scan-shift bist-netlist utilization ir-drop-bist clock-report scan-enable
 signoff:
 	@$(MAKE) --no-print-directory final
 	@failed=""; \
@@ -256,8 +256,8 @@ ci-flow: $(BUILD)/4_gplace.odb
 	echo "ci-flow: checks took $$(( $$(date +%s) - start )) s"; \
 	echo "ci-flow: PASS; placed database $(BUILD)/4_gplace.odb"
 
-# Floorplan and scan targets, shown failing first on the bad cases
-CHECK_DB ?= $(BUILD)/4_gplace.odb
+# Floorplan, scan and spare targets, shown failing first on the bad cases
+CHECK_DB ?= $(BUILD)/5_place.odb
 CHECK_FLOORPLAN = $(OPENROAD) -log $(LOGS)/$(1).log scripts/check_floorplan.tcl > /dev/null
 check-floorplan: $(CHECK_DB)
 	@echo "check-floorplan: bad case tests/cases/floorplan_flipped_row.tcl, which must fail"
@@ -276,8 +276,23 @@ check-floorplan: $(CHECK_DB)
 	else \
 	  grep -E '^FAIL' $(LOGS)/check_floorplan_chains.log | sed 's/^/check-floorplan: bad case: /'; \
 	fi
+	@for case in spare_cluster_removed spare_loaded; do \
+	  echo "check-floorplan: bad case tests/cases/floorplan_$$case.tcl, which must fail"; \
+	  CHECK_DB=$(CHECK_DB) CASE_DB=$(BUILD)/floorplan_$${case}.odb $(OPENROAD) -log $(LOGS)/floorplan_$${case}_case.log \
+	    tests/cases/floorplan_$$case.tcl > /dev/null \
+	    || { echo "check-floorplan: FAIL: the case could not be built, see $(LOGS)/floorplan_$${case}_case.log"; exit 1; }; \
+	  if CHECK_DB=$(BUILD)/floorplan_$${case}.odb $(call CHECK_FLOORPLAN,check_floorplan_$$case); then \
+	    echo "check-floorplan: FAIL: the case passed"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL' $(LOGS)/check_floorplan_$$case.log | sed 's/^/check-floorplan: bad case: /'; \
+	done
 	@CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl | \
 	  grep --line-buffered -E '^(floorplan|FAIL|PASS|NOT CHECKED)'
+
+# The same targets on the final database: cells, chains and spares; its wiring is sign-off's
+check-final: $(BUILD)/6_final.odb
+	@CHECK_DB=$< CHECK_ROUTED=1 $(OPENROAD) -log $(LOGS)/check_final.log scripts/check_floorplan.tcl | \
+	  grep --line-buffered -E '^(floorplan: ([0-9]+ chains|spares)|FAIL|PASS|NOT CHECKED)'
 
 clean-flow:
 	rm -rf $(BUILD)

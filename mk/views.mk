@@ -17,7 +17,8 @@ VIEW_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
 VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
 
 VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_pwr.v $(VIEW_NAME).spef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc) \
+  $(VIEW_NAME)_spares.txt
 
 # Tester views from mk/test_views.mk, when it is there
 VIEW_TEST_TARGETS := $(if $(wildcard mk/test_views.mk),scan-def bist-svf scan-pattern-file)
@@ -69,6 +70,11 @@ $(VIEW_NAME).spef: $(BUILD)/6_final.odb $(RCX_RULES) | $(VIEWS)
 	fi
 	@$(call VIEW_STEP,SPEF copy from $(BUILD)/6_final.spef of model 0 and the only one of $(notdir $(RCX_RULES)),\
 	  cp $(BUILD)/6_final.spef $@.tmp && mv $@.tmp $@,the messages above)
+
+# List the spare cells for metal-only ECOs, with each flip-flop's chain and position
+$(VIEW_NAME)_spares.txt: $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt scripts/views/spare_list.tcl | $(VIEW_LOGS)
+	@$(call VIEW_STEP,spare cell list,VIEW_DB=$(BUILD)/6_final.odb VIEW_CHAINS=$(BUILD)/reports/scan_chains.txt VIEW_OUT=$@ \
+	  $(OPENROAD) -log $(VIEW_LOGS)/spare_list.log scripts/views/spare_list.tcl | grep -E '^(views|FAIL)',$(VIEW_LOGS)/spare_list.log)
 
 # Concatenate each sign-off mode's constraints
 $(VIEW_NAME)_%.sdc: $(VIEW_TIMING) $(wildcard constraints/*.sdc) scripts/views/mode_sdc.py | $(VIEWS)

@@ -249,7 +249,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   incr wired
 }
-if {$wired} {
+# A routed database is checked for its cells and chains, and its wiring is left to sign-off's routing check
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$wired && $routed} {
+  puts "NOT CHECKED: the layers of $wired wired signal nets, which sign-off's routing check reads"
+} elseif {$wired} {
   complain "$wired signal nets are wired, and this check reads no wiring; routed layers are for sign-off's routing check"
 } else {
   puts "floorplan: no signal wiring yet; routing layers in the settings are $signal_layers for signals and $clock_layers for clocks"
@@ -327,6 +331,7 @@ foreach inst [$block getInsts] {
 
 set scan_flops 0
 set stitched 0
+set chained [dict create]
 set excluded_scan {}
 foreach inst [$block getInsts] {
   set data [$inst findITerm SCD]
@@ -381,6 +386,7 @@ if {!$stitched} {
       set last $box
       if {[[[lindex $next 0] getMTerm] getName] eq "SCD"} {
         incr length
+        dict set chained [$inst getName] $chain
         set flop_domain [clock_root [[$inst findITerm CLK] getNet]]
         if {$flop_domain ni $scan_domains} { dict lappend foreign $chain [$inst getName] }
         if {$domain ne "" && $flop_domain ne $domain && $latch_domain ne $domain} { dict lappend unlatched $chain [$inst getName] }
@@ -416,6 +422,9 @@ if {!$stitched} {
   if {$longest > 0 && 100.0 * ($longest - $shortest) / $longest > $target_balance_pct} { complain "chain lengths differ by more than $target_balance_pct%" }
   if {$wire / max(1, $total) > $target_wire_per_flop} { complain "scan wire exceeds $target_wire_per_flop um a flip-flop" }
 }
+
+# Spare cells
+source [file join [file dirname [info script]] check_spares.tcl]
 
 if {$failures} {
   puts "FAIL: $failures floorplan or scan targets missed"

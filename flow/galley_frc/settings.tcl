@@ -65,13 +65,15 @@ set feed_points_per_edge 5
 set placement_density 0.62
 
 # Spare cells
-# Every logic cell must lie within spare_distance of a cluster with one cell of each kind. The clusters stand on
-# a diamond lattice of the planning radius, whose points are moved off the macros into the nearest free row. The
-# planning radius leaves 20 um for legalizing a cluster of three rows round its site (doc/plan.rst, Spare cells).
+# Every logic cell must lie within spare_distance of the centre of a cluster with one spare of each kind. The
+# clusters stand on a diamond lattice of the planning radius, whose points move off the macros to the nearest free
+# row. The 20 um left over cover the sampling of the free rows and the clusters' legalization (doc/plan.rst, Spare
+# cells). The lattice offset gave the fewest clusters of a sweep over offsets in 30 um steps.
 set spare_distance 200.0
+set spare_spread 40.0
 set spare_plan_radius 180.0
-set spare_lattice_offset {180.0 120.0}
-set spare_sample_step 20.0
+set spare_lattice_offset {120.0 90.0}
+set spare_sample_step 10.0
 set spare_cells {
   sg13g2_inv_1 inv sg13g2_buf_1 buf sg13g2_nand2_1 nand2 sg13g2_nor2_1 nor2 sg13g2_a21oi_1 a21oi sg13g2_o21ai_1 o21ai
   sg13g2_mux2_1 mux2 sg13g2_xor2_1 xor2 sg13g2_sdfrbpq_1 sdff
