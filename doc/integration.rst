@@ -579,8 +579,36 @@ Hand-off views
    * - BIST SVF
      - a memory BIST run through the TAP
      -
+   * - spare cell list
+     - every spare and its tie cells: instance, cell, place, cluster, and a flip-flop's chain and position
+     -
 
 The kit has the SRAM macros' fast Liberty at -55 C only, so the fast corner combines it with the cells at -40 C,
 as the flow does. The scan definition and the SVF file are described in the test document (GALLEY-FRC test).
 To run the SVF file on one copy in the chain, give the player the other TAPs as header and trailer bits (HIR,
 TIR, HDR, TDR), 4 instruction bits and 1 bypass bit for each other copy.
+
+Metal-only ECOs
+---------------
+
+The block carries 88 clusters of spare cells for a functional change after the base layers are released
+(GALLEY-FRC plan, Spare cells). `build/views/galley_frc_spares.txt` lists them, and every logic cell lies within
+200 um of the centre of a cluster. A metal-only ECO changes Metal1 to Metal5 and Via1 to Via4 only. The active,
+poly, implant and contact layers stay, and so do TopMetal1, TopMetal2 and their vias, which carry the supply and
+the pins.
+
+To take a spare gate, clear dont_touch on it and on the tie nets of the inputs that you use, move those inputs
+from the tie net to the new logic, and connect the output. A tie cell whose loads have all moved stays in place,
+unloaded. Inputs that the new function does not need stay on their tie cell.
+
+A spare flip-flop is already on an ungated `core_clk` leaf and on a scan chain, with its reset held high. To use
+one, move D from the tie net to the new logic and add the new loads to Q. Q keeps its link to the next scan input,
+so the chains, their order and the scan definition stay as they are. If the new register needs the core reset,
+move the reset from the tie-high cell to the reset net of a nearby flip-flop as well. The flip-flop carries no
+dont_touch, because the clock tree builder refuses one.
+
+Route only the changed nets, with the other wires left in place, and take any buffer that timing needs from the
+spares too, since a new cell changes the base layers. Then run `make signoff` and `make scan-patterns`. A spare
+flip-flop in use captures logic, so the stuck-at patterns change. The sign-off command's frozen check, with
+`base_layers` kept, compares the patched layout with the release's and shows that only metal changed.
+

@@ -335,6 +335,59 @@ sequencer (10N operations), the compare on the registered read data, a sticky fa
 address. The controller runs the collars in two groups of six, so that the macros' BIST power stays near the
 functional workload's. A full run takes about 10,300 `core_clk` cycles, about 1,700 `tck` cycles.
 
+Spare cells
+-----------
+
+The layout carries spare cells for functional changes after the base layers are released, so that such a change
+needs new metal and via masks only. The spares stand in clusters, and each cluster holds one spare of every kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs
+   * - inverter, buffer
+     - sg13g2_inv_1, sg13g2_buf_1
+     - 1
+   * - NAND2, NOR2, XOR2
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_xor2_1
+     - 2
+   * - AND-OR-invert, OR-AND-invert
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 3
+   * - 2-input multiplexer
+     - sg13g2_mux2_1
+     - 3
+   * - scan flip-flop with asynchronous reset
+     - sg13g2_sdfrbpq_1
+     - D, reset, clock, scan
+
+The 17 gate inputs and the flip-flop's D input are held low by three sg13g2_tielo cells of the cluster, seven
+loads at most each, under the kit's fanout limit of 8, and the reset by one sg13g2_tiehi. The gate outputs stay
+open. The gates, the tie cells and the tie nets are dont_touch, so that repair, resizing and buffering leave them
+alone. The flip-flop is not, because the clock tree builder stops on a dont_touch register (ODB-0370). It sits on
+an ungated `core_clk` leaf, takes its scan enable from the nearest enable net with a load to spare, and scan
+stitching puts it on a chain by its place like every other flip-flop. A cluster takes 170.6 um2: 141.5 of spares
+and 29.0 of tie cells.
+
+Every logic cell must lie within 200 um (Manhattan) of the centre of a cluster, so that an ECO reaches every kind
+on Metal2 to Metal5 without a detour round a macro. The clusters stand on a diamond lattice of radius 180 um (rows
+180 um apart, points 360 um apart, every other row shifted by 180 um), which covers the plane with no point
+farther than the radius from a lattice point. A lattice point on a macro or a keep-out moves to the nearest free
+row. The spare stage samples the free rows every 10 um, adds a cluster where the moved points leave a sample
+uncovered, and drops a cluster whose samples are all within reach of another. The 20 um between the radius and
+the rule cover the sampling and the clusters' legalization, whose cells end within 26 um of their centre. Of the
+lattice offsets tried in 30 um steps, 120 um east and 90 um north of the core's corner gave the fewest clusters.
+
+The free rows cover 2.94 mm2. A cluster's reach, a square of 180 um half-diagonal, covers 64,800 um2, so a perfect
+tiling would need 46 clusters. The channels between the macros are 130 to 170 um wide, narrower than a reach, so
+the lattice needs more. The lattice gives 83 sites, 7 more cover rows along the macros' edges, and 2 of the 90
+turn out redundant, which leaves 88 clusters. That is 792 spare cells and 352 tie cells, 15,009 um2, or 2.2% of
+the 35,480 logic cells that synthesis gives before buffering. The usual 1.5% (about 530 cells) would make 59
+clusters, and no lattice offset tried covered the free rows with fewer than 88. The spares add 0.30 points of
+utilization.
+
 RTL freeze
 ----------
 

@@ -347,7 +347,7 @@ foreach inst [$block getInsts] {
   if {!$tied} { incr stitched }
 }
 if {!$stitched} {
-  puts "NOT CHECKED: scan chains ($target_chains chains, lengths within $target_balance_pct%, $target_wire_per_flop um a flip-flop), because none is stitched yet; $scan_flops scan flip-flops hold their scan inputs low"
+  puts "NOT CHECKED: scan chains ($target_chains chains, lengths within $target_balance_pct%, $target_wire_per_flop um a flip-flop), because none is stitched yet; $scan_flops scan flip-flops hold their scan inputs low or open"
 } else {
   if {[llength $excluded_scan]} {
     complain "[llength $excluded_scan] excluded flip-flops are still scan flip-flops, [lindex $excluded_scan 0] among them"

@@ -369,6 +369,16 @@ close $handle
 if {$total_mw eq "" || $macro_mw eq ""} { fail "no Total or Macro line in $out/$window.power.txt" }
 puts [format "ir-drop: %s: power %.2f mW from STA, of which the macros %.2f mW" $window $total_mw $macro_mw]
 
+# Add up the spare cells' share, tie cells included
+set spare_power {0.0 0.0 0.0 0.0}
+set spares [get_cells -quiet spare_c*]
+foreach inst $spares {
+  set spare_power [lmap sum $spare_power part [sta::instance_power $inst [sta::cmd_scene]] { expr {$sum + $part} }]
+}
+lassign $spare_power internal switching leakage total
+puts [format "ir-drop: %s: spare cells %d, %.3f mW (internal %.3f, switching %.3f), leakage %.3f uW" $window \
+  [llength $spares] [expr {$total * 1000}] [expr {$internal * 1000}] [expr {$switching * 1000}] [expr {$leakage * 1e6}]]
+
 # Compare the counted access power with STA's, macro by macro, and give the difference to the solver
 set window_s [expr {$window_ns * 1e-9}]
 array set delta_w {}

@@ -23,6 +23,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $data disconnect
     $data connect $net
     set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "case_[$flop getName]"]
+      [$flop findITerm Q] connect $net
+    }
   }
   incr first $count
   set output [$block findBTerm "scan_out\[$chain\]"]
