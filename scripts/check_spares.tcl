@@ -91,7 +91,8 @@ proc tied_in_cluster {iterm cluster level} {
     return
   }
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![string match ${cluster}_* [[$load getInst] getName]]} {
+    if {[$load isInputSignal] && ![string match ${cluster}_* [[$load getInst] getName]] && \
+        ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
       complain "tie net [$net getName] of $cluster also feeds [[$load getInst] getName]"
     }
   }
@@ -114,10 +115,11 @@ dict for {cluster members} $clusters {
       if {$stitched} {
         if {![dict exists $chained $name]} { complain "spare flip-flop $name is on no scan chain" }
         if {$output ne "NULL"} {
+          # Skip the antenna diodes that routing repair puts on the chain
           foreach load [$output getITerms] {
-            if {![$load isInputSignal]} continue
-            set pin [[$load getMTerm] getName]
             set master [[[$load getInst] getMaster] getName]
+            if {![$load isInputSignal] || [string match sg13g2_antenna* $master]} continue
+            set pin [[$load getMTerm] getName]
             if {$pin ne "SCD" && !($pin eq "D" && [string match sg13g2_dllrq* $master]) && ![regexp {^sg13g2_(buf|dlygate)} $master]} {
               complain "spare flip-flop $name drives [[$load getInst] getName]/$pin, which is no scan input"
             }
