@@ -17,8 +17,10 @@ estimate_parasitics -placement
 puts "clock: before repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # Repair setup at the slow corner, then hold at both corners
+hold_clock_nets 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+hold_clock_nets 0
 detailed_placement
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
 global_connect

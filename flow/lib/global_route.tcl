@@ -22,8 +22,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 source $::env(ECO_TCL)
+hold_clock_nets 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+hold_clock_nets 0
 
 # Move the observation taps behind the macro pins' buffers, then repair the nets that they join
 source [file join [file dirname [info script]] observe_taps.tcl]

@@ -453,10 +453,12 @@ repair_round "round $eco_round, timing and antennas" {
   without_diodes repair_design
   unset_dont_use $::eco_weak_buffers
   strengthen_drivers "round $::eco_round"
+  hold_clock_nets 1
   repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 2 -verbose
   set_dont_use $::eco_weak_buffers
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
   unset_dont_use $::eco_weak_buffers
+  hold_clock_nets 0
 }
 set antennas [report_state "after repair, changed nets estimated"]
 

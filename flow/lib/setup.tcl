@@ -81,6 +81,15 @@ proc load_stage {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Hold or free every clock net for timing repair
+# repair_timing rebuffers clock nets that lead to macro clock pins, with buffers down to sg13g2_buf_1, and in run
+# r27 such a chain made a port register 0.59 ns late against the mean arrival.
+proc hold_clock_nets {hold} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch $hold }
+  }
+}
+
 # Write the stage's database under a temporary name first, so that a failed stage leaves none
 proc save_stage {name} {
   write_db $::build/$name.odb.tmp

@@ -203,7 +203,8 @@ foreach site $sites {
     }
   }
 
-  # Keep repair and resizing off the gates, the tie cells and their nets
+  # Keep repair and resizing off the gates, the tie cells and their nets, once their supplies are connected
+  global_connect
   foreach inst $cluster_cells {
     if {[$inst findITerm CLK] ne "NULL"} continue
     $inst setDoNotTouch 1
@@ -236,7 +237,6 @@ foreach site $sites {
   incr number
 }
 close $report
-global_connect
 puts "spares: $number clusters, $spare_count spare cells and $tie_total tie cells"
 
 save_stage 4_spares
