@@ -693,6 +693,85 @@ undetected with no structural reason in runs r24 and r26, `quaigh equiv --sat-on
 called redundant only where the equivalence check proves it so, and tied, unused and blocked faults also need a
 structural proof.
 
+Compaction
+~~~~~~~~~~
+
+quaigh fills every bit of its patterns. Laid over one another and topped up for the detections that the overlay
+loses, the parts' patterns give the uncompacted set, 8,944 patterns on release 1.2's netlist. `make atpg`
+compacts it in `scripts/atpg/fault_sim.cpp` as follows:
+
+#. The simulator grades every pattern without fault dropping and keeps, one at a time, the pattern that detects
+   most of the faults not yet covered. This greedy cover was the whole compaction of release 1.2.
+#. Each kept pattern keeps the faults that the cover took from it. For each such fault the simulator picks, of
+   the outputs where the pattern detects it, the one with the fewest known inputs in its fan-in cone. It asks,
+   in the good machine, for the value that activates the fault and for the values on the side inputs of the
+   gates that carry the fault effect to that output, and traces each value back to the inputs, through one
+   controlling input where a gate has one. The inputs reached are the pattern's care bits.
+#. Each pattern is simulated with its care bits alone and every other input at X. A fault that it no longer
+   detects adds the whole input cone of its output to the care bits. That is exact, because the output depends
+   on nothing outside its cone.
+#. The patterns are merged greedily, the largest care sets first, each into the first merged pattern whose care
+   bits it does not contradict. The remaining known inputs are filled from a splitmix64 generator seeded with
+   `ATPG_SEED` and the round, and the unknown inputs (macro outputs, unreset TAP state) are written as 0.
+#. The cover and the merge run again on the merged patterns, `ATPG_MERGE_ROUNDS` times in all (3 by default),
+   and a last cover gives the compacted set.
+
+The restore step then adds back, for any fault that the uncompacted set detects and the compacted set misses,
+the uncompacted pattern that detected it first. The loss check (`scripts/atpg/check_loss.py`) compares the grade
+of the final patterns with that of the uncompacted set, both three-valued with every unknown input at X and
+without fault dropping, as the grade step makes them. It names every lost fault and fails if there is one. The
+same netlist, chain report and seed give byte-identical pattern files.
+
+On r26's database the compaction takes the 5,066 patterns of the greedy cover to 1,764:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Patterns
+     - Care bits a pattern, of 7,693 known inputs
+     - Time
+   * - uncompacted set
+     - 8,944
+     -
+     -
+   * - greedy cover
+     - 5,066
+     - 2.28% before the merge
+     - 145 s, with the grade of the uncompacted set and the first merge
+   * - merge, round 1
+     - 1,994
+     - 5.66%
+     -
+   * - cover and merge, round 2
+     - 1,973, merged into 1,830
+     - 5.90%
+     - 46 s
+   * - cover and merge, round 3
+     - 1,818, merged into 1,769
+     - 6.08%
+     - 37 s
+   * - last cover
+     - 1,764
+     -
+     - 30 s
+   * - restore
+     - 1,764, no fault lost
+     -
+     - 2.5 s
+
+In round 1, 256,564 of the 259,900 kept faults are detected by their traced care bits alone, and 3,336 take
+their whole cone. With whole cones for every fault (`fault_sim --care cone`), round 1 gives 2,532 patterns
+instead of 1,994. Reverse-order fault simulation with fault dropping kept 2,529 of those 2,532, where the cover
+kept 2,446, so the cover is used for the dropping. The merge stops where many patterns need different values on
+the same inputs. Of the 1,994 merged patterns of round 1, 892 have fewer than 100 care bits (685 of them took no
+other pattern), and every one of the 892 sets `u_decision.u_chain.commit_exchange`, whose 512 values each select
+other logic.
+
+Rounds 2 and 3, the last cover and the restore add about 115 s to `make atpg`, and the grade and `quaigh simulate`
+of the smaller set take 29 s and 25 s where release 1.2's took 100 s and 89 s. The whole `make atpg` took 863 s
+with `ATPG_JOBS=4` on r26's database (1,056 s with 5 jobs in run r26).
+
 TAP test
 ~~~~~~~~
 
@@ -797,7 +876,8 @@ AT, UT, UU, UB, UR, AM.
        tie cells and the pins they hold (6,803, of them 244 on the TAP data register's tied resets)
    * - UU, undetectable, unused
      - 0
-     - every cell output reaches a scan cell, an output or a macro input
+     - every cell output reaches a scan cell, an output or a macro input (spare gates will be counted here, see
+       Spare cells)
    * - UB, undetectable, blocked
      - 301
      - the single-port wrappers' read data multiplexers, whose macro side `test_mode` holds off (297), and
@@ -819,11 +899,57 @@ AT, UT, UU, UB, UR, AM.
      - 0
      -
 
+Spare cells
+~~~~~~~~~~~
+
+The layout will carry about 500 spare cells for metal-only changes. The ATPG finds them by their names, which
+are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Instance name
+     - Cell
+     - Connections
+   * - gates
+     - `spare_c<NN>_<kind>`, optionally followed by `_<k>`
+     - sg13g2_inv_1, sg13g2_buf_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1
+       and sg13g2_xor2_1 for the kinds inv, buf, nand2, nor2, a21oi, o21ai, mux2 and xor2
+     - inputs on spare tie cells, output left open (no net)
+   * - flip-flops
+     - `spare_c<NN>_sdff...`
+     - sg13g2_sdfrbpq_1
+     - CLK on `core_clk`, RESET_B on a tie-high, D on a tie-low, SCE on `scan_en`, SCD and Q on a scan chain, so
+       that the chain report lists them
+   * - tie cells
+     - `spare_c<NN>_tie...`
+     - sg13g2_tielo, sg13g2_tiehi
+     - the net feeds spare inputs only
+
+`scripts/atpg/netlist_model.py` fails on a spare cell that is not the cell its name gives. The spare cells'
+faults fall in the ordinary classes, with causes of their own in the report. A spare gate's input at the value
+of its tie cell, and its output at the value that the tie cells give it, are UT. Every other fault of a spare
+gate whose output has no load is UU, and so is the opposite value on a tie cell that feeds only such gates. A
+spare flip-flop is classed like every chain flip-flop, so D stuck at 0 and RESET_B stuck at 1 are UT and its
+other faults are detected by a scan pattern or the chain test. A spare gate that a change has put to use is
+classed like any other cell. Because UT and UU leave the denominator, the spare gates and tie cells lower the
+fault coverage and leave the test coverage as it is.
+
+The coverage report gives the spare cells a line of their own. On the small case of `make atpg-ci`, with 11
+spare gates, 4 spare tie cells and one spare flip-flop, it reads::
+
+   Spare cells: 16 (11 gates, 0 of them in use, 4 tie cells, 1 flip-flop), 84 pin faults: DS 3, DC 9, UT 38, UU 34
+
+On r26's database, which has no spare cells, it reads `Spare cells: none`.
+
 Coverage
 ~~~~~~~~
 
 Fault coverage is the detected faults (DS, DC and DT) over all pin faults. Test coverage leaves the undetectable
-faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable ones in it.
+faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable ones in it. The figures are
+those of release 1.2 (run r26). `make atpg` with the compaction on r26's database gives the same classes,
+coverage, TAP test and defect level, and the pattern figures marked as after compaction.
 
 .. list-table::
    :header-rows: 1
@@ -835,15 +961,45 @@ faults (UT, UU, UB and UR) out of the denominator and keeps the ATPG-untestable 
    * - test coverage, 322,753 of 327,960
      - 98.41%, against the specification's target of 98%
    * - scan patterns
-     - 5,066 and the chain test
+     - 5,066 and the chain test in release 1.2, 1,764 and the chain test after compaction
    * - TAP test
      - 6 blocks, 6,199 TAP cycles
    * - faults detected by at least 1, 3 and 5 scan patterns (fault simulation without dropping)
-     - 259,900, 233,841 and 220,911
+     - 259,900, 233,841 and 220,911 in release 1.2, 259,900, 222,636 and 207,557 after compaction
    * - faults detected by at least 1, 3 and 5 of the TAP test's blocks
      - 4,692, 3,795 and 3,541
    * - defect level, Williams-Brown, with an assumed yield of 90%
      - 6,636 ppm
+
+The report compares the three pattern sets, each graded three-valued without fault dropping. The test time
+counts the chain test and the TAP test as in Test time. On r26's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Patterns
+     - Test cycles
+     - Test time at 20 MHz
+     - Faults detected by at least 1, 3 and 5 patterns
+   * - uncompacted
+     - 8,944
+     - 4,266,869
+     - 213.3 ms
+     - 259,900, 242,991 and 231,050
+   * - greedy cover, as in release 1.2
+     - 5,066
+     - 2,420,941
+     - 121.0 ms
+     - 259,900, 233,841 and 220,911
+   * - compacted
+     - 1,764
+     - 849,189
+     - 42.5 ms
+     - 259,900, 222,636 and 207,557
+
+The greedy cover that the current scripts keep is byte for byte release 1.2's pattern set. The compaction cuts
+the test time by 65% and loses no detection, but fewer faults are detected five times or more.
 
 The test coverage meets the target by 0.41 points (about 1,340 faults). It rose in three steps:
 
@@ -892,18 +1048,19 @@ What still counts against it:
        of slack in r24)
 
 
-The defect level uses DL = 1 - Y^(1 - T) from "Defect Level Prediction and the DO-RE-ME Test Method"
-(Equation 1), with T the fault coverage. That article shows the relation to be optimistic near full coverage,
-and the multiple-detection profile is given for that reason: 220,911 faults (64% of all) are detected by five
-or more patterns, which the article's section "Excitation and observation" relates to the detection of
-non-target defects. The yield of 90% is an assumption, not a figure of this process.
+The defect level uses DL = 1 - Y^(1 - T) from "Defect Level Prediction and the DO-RE-ME Test Method" (Equation 1),
+with T the fault coverage. That article shows the relation to be optimistic near full coverage, and the
+multiple-detection profile is given for that reason: 220,911 faults (64% of all) are detected by five or more
+patterns of release 1.2, and 207,557 (60%) by five or more of the compacted set, which the article's section
+"Excitation and observation" relates to the detection of non-target defects. The yield of 90% is an assumption, not
+a figure of this process.
 
 Pattern file
 ~~~~~~~~~~~~
 
-`make views` writes `galley_frc_patterns.txt` and the ATPG report into `build/views` (through `make atpg`, about
-18 minutes). The file is plain text, one record a line, with `#` starting a comment. Its format is version 2,
-which adds the TAP blocks to version 1:
+`make views` writes `galley_frc_patterns.txt` and the ATPG report into `build/views` (through `make atpg`, 863 s
+with `ATPG_JOBS=4` on r26's database). The file is plain text, one record a line, with `#` starting a comment. Its
+format is version 2, which adds the TAP blocks to version 1:
 
 .. list-table::
    :header-rows: 1
@@ -939,10 +1096,10 @@ which adds the TAP blocks to version 1:
 
 Character i of a load or unload string belongs to the chain element with index i in the chain table, counting
 flip-flops from 0 at `scan_in`. The last character is the first bit that `scan_out` shows. Every load and
-unload takes 465 shift cycles, and a chain of 464 flip-flops takes one pad bit first. Apply a pattern as
+unload takes 475 shift cycles, and a chain of 474 flip-flops takes one pad bit first. Apply a pattern as
 follows:
 
-#. Set `scan_en` to 1 and shift 465 cycles, unloading the previous pattern while you load this one.
+#. Set `scan_en` to 1 and shift 475 cycles, unloading the previous pattern while you load this one.
 #. Set `scan_en` to 0, apply `force`, and compare the outputs with `measure`.
 #. Pulse `core_clk` and `ring_clk` once, together.
 #. Set `scan_en` to 1 and shift out while the next pattern shifts in, comparing with `unload`.
@@ -966,6 +1123,9 @@ unload 475 more. The 5,067 patterns of run r26, the chain test included, take 5,
 cycles of 50 ns. The first TAP block's load takes the place of that last unload, and the other five loads and
 the 6,199 TAP cycles add 8,574 cycles, one `tck` cycle a tester cycle. In all that is 2,420,941 cycles, or
 121.0 ms a part at 20 MHz.
+
+The compacted set of `make atpg` on r26's database has 1,765 patterns with the chain test. They take 1,766 x 475
++ 1,765 = 840,615 cycles, and with the same 8,574 cycles of the TAP test 849,189 cycles, or 42.5 ms a part.
 
 Validation
 ~~~~~~~~~~
@@ -995,6 +1155,16 @@ final database.
    * - Check
      - Run
      - Result
+   * - loss check, the compacted set against the uncompacted one
+     - `make atpg` on r26's database
+     - PASS: all 259,900 faults that the 8,944 uncompacted patterns detect are detected by the 1,764 compacted
+       ones, and the restore step added no pattern
+   * - every compacted pattern and TAP block in Verilator, macro outputs and power-up state at 0, then at 1 and
+       random, then the chain test, 39 random patterns and the TAP blocks in Icarus in four parallel runs
+     - `scripts/patsim/pattern_sim.py` with `--icarus-patterns 40 --jobs 4` on the patterns of `make atpg` on
+       r26's database
+     - PASS: 1,765 patterns and 6 TAP blocks, 13,115,883 scan bits and 12,392 TAP bits a Verilator run (49 s and
+       48 s), 297,408 scan bits and 12,392 TAP bits in Icarus, 0 mismatches, 0 unknown; 475 s in all
    * - every pattern and TAP block in Verilator, macro outputs and power-up state at 0, then at 1 and random
      - `make pattern-sim` on release 1.2's netlist and patterns (run r26, `make scan-patterns`)
      - PASS twice: 5,067 patterns and 6 TAP blocks, 37,653,045 scan bits and 12,392 TAP bits a run, 0 mismatches,
@@ -1045,12 +1215,16 @@ final database.
 Each check is first shown failing on a bad input: a pattern file with one expected bit flipped, one expected
 `tdo` bit flipped, a fault that the patterns miss and one that the TAP blocks miss listed as detected, a short
 unload, a pattern file for another netlist and an open constant (tests/cases/patsim_*), for the ATPG a cell
-without a Liberty function, a wrong detected count, a broken chain, a wrong clock domain, a wrong response and an
-unknown flip-flop (tests/cases/atpg_*), and for the TAP test an IDCODE that the RTL does not hold and a done flag
-taken from a flip-flop off the chains. `make test` runs the converter, quaigh, the fault simulator, the TAP test,
-the pattern simulation and the injection check on two small cases that it builds, one from
-`rtl/header_parser.sv` (440 cells, 176 scan flip-flops on two chains) and one from the TAP with 124 scan
-flip-flops in front of its controller side (tests/cases/tap_case.sv), in about four minutes.
+without a Liberty function, a wrong detected count, a broken chain, a wrong clock domain, a wrong response, an
+unknown flip-flop, a compacted set without its first pattern (for the loss check) and a spare inverter given
+another cell (tests/cases/atpg_*), and for the TAP test an IDCODE that the RTL does not hold and a done flag
+taken from a flip-flop off the chains. After the loss check has failed on the set without its first pattern, the
+restore step adds back a pattern for each lost fault and the check passes again. `make test` runs the converter,
+quaigh, the fault simulator with the compaction and the loss check, the TAP test, the pattern simulation and the
+injection check on small cases that it builds, one from `rtl/header_parser.sv` (440 cells, 176 scan flip-flops
+on two chains), the same netlist with 11 spare gates, 4 spare tie cells and a spare flip-flop (the ATPG only),
+and one from the TAP with 124 scan flip-flops in front of its controller side (tests/cases/tap_case.sv), in
+about four minutes.
 
 What is not covered
 -------------------
@@ -1066,3 +1240,9 @@ in front of pins that no moved tap reaches and the two-port read data registers'
 receives, and 621 of its detections rest on the split on power-up values (see TAP test). Memory BIST applies
 March C- at 120 MHz and detects the faults that March C- detects, with no retention test. The TAP has no
 boundary-scan register.
+
+On the full design the compacted patterns have not been through `make fault-injection`, and Icarus ran 40 of them,
+not the 600 of `make pattern-sim`. On the small cases `make patsim-ci` runs both on the compacted sets. The
+compaction keeps every detection but not the number of detections, so fewer faults are seen five times or more than
+with release 1.2's patterns. No netlist with spare cells has been through the ATPG other than the small case of
+`make atpg-ci`.

@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_model import spare_kind  # noqa: E402
+
 
 def fail(message):
     print(f"classify: FAIL {message}", flush=True)
@@ -118,6 +121,8 @@ RULES = """Rules
   AM: not detected with macro outputs at X, but detected by a merged pattern when they are known, or seen only at
     macro inputs.
   ND: not detected and not proved undetectable.
+  Spare cells (spare_c<NN>_ with a gate kind, sdff or tie): the same rules. A spare gate pin at the value of its
+    spare tie cell is UT, and the other faults of a spare gate whose output has no load are UU.
   Collapsing: a buffer or inverter input fault equals its output fault, an and/or gate's input stuck at the
     controlling value equals its output fault, and the driver and load pin faults of a net with one load are equal.
 
@@ -143,6 +148,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--tap-graded", help="grade of the TAP pin faults by the TAP test")
     parser.add_argument("--tap-records", help="TAP blocks, for the test time")
+    parser.add_argument("--set", nargs=3, action="append", default=[], metavar=("NAME", "PATTERNS", "GRADED"),
+                        help="a pattern set to compare, with its count and its grade without fault dropping")
     args = parser.parse_args()
 
     pins = read_pin_faults(os.path.join(args.model, "pin_faults.txt"))
@@ -204,6 +211,9 @@ def main():
     multiple = collections.Counter()
     gaps = collections.Counter()
     wrong_proofs = 0
+    spare_cells = collections.defaultdict(set)
+    spare_used = set()
+    spare_classes = collections.Counter()
     lines = []
     identifier = 0
     for instance, master, pin, direction, gate, capture_value, observe, tap, rule0, rule1, tie, unit in pins:
@@ -258,8 +268,20 @@ def main():
                 kind, cause = "ND", f"{unit} {short} {pin}, masked by unloaded state at X"
             else:
                 kind, cause = "ND", f"{unit} {short} {pin}, " + ("equivalence check undecided" if verdict else "part not finished")
+            spare = spare_kind(instance)
+            if spare:
+                spare_cells[spare].add(instance)
+                spare_classes[kind] += 1
+                if observe != "unused":
+                    spare_used.add(instance)
+                if kind == "UT" and tie == str(value):
+                    cause = f"spare {short} {pin} at {value}, from a spare tie cell"
+                elif kind == "UU":
+                    cause = f"spare {short} {pin}, " + ("output without a load" if spare == "gate" else "no observed load")
             if kind not in ("DS", "DC", "DT"):
-                if kind == "AT":
+                if spare:
+                    gap = "spare cells, tied or without a load"
+                elif kind == "AT":
                     gap = ("TAP logic that the TAP test does not detect" if args.tap_graded
                            else "TAP logic, held in Test-Logic-Reset or left unreset")
                 elif kind == "AM":
@@ -301,10 +323,26 @@ def main():
     undetectable = sum(classes[k] for k in ("UT", "UU", "UB", "UR"))
     fault_coverage = 100.0 * detected / total
     test_coverage = 100.0 * detected / (total - undetectable)
-    cycles = (args.patterns + 2) * args.shift_cycles + args.patterns + 1
-    if tap_blocks:
-        cycles += (tap_blocks - 1) * args.shift_cycles + tap_cycles
+
+    def test_cycles(patterns):
+        cycles = (patterns + 2) * args.shift_cycles + patterns + 1
+        if tap_blocks:
+            cycles += (tap_blocks - 1) * args.shift_cycles + tap_cycles
+        return cycles
+
+    cycles = test_cycles(args.patterns)
     seconds = cycles * args.period_ns * 1e-9
+
+    # Pattern sets before and after compaction
+    sets = []
+    for name, count, path in args.set:
+        if not count.isdigit():
+            fail(f"pattern set {name}: count '{count}' is not a number")
+        result = read_result(path)
+        if result.keys() != graded.keys():
+            fail(f"pattern set {name}: {path} does not grade the faults of {args.graded}")
+        profile = [sum(1 for detections, first in result.values() if detections >= level) for level in (1, 3, 5)]
+        sets.append((name, int(count), test_cycles(int(count)), profile))
     defect_level = 1 - args.yield_assumed ** (1 - fault_coverage / 100)
     with open(args.times) as handle:
         times = [line.strip() for line in handle if line.strip()]
@@ -339,6 +377,17 @@ def main():
         out.write("\n")
         out.write(f"Fault coverage, (DS + DC + DT) / all: {fault_coverage:.2f}%\n")
         out.write(f"Test coverage, (DS + DC + DT) / (all - UT - UU - UB - UR): {test_coverage:.2f}%, target {args.target:.0f}%\n")
+        if spare_cells:
+            gates = spare_cells["gate"]
+            def plural(count, word):
+                return f"{count} {word}" + ("" if count == 1 else "s")
+
+            out.write(f"Spare cells: {sum(len(names) for names in spare_cells.values())} ({plural(len(gates), 'gate')}, "
+                      f"{len(gates & spare_used)} of them in use, {plural(len(spare_cells['tie']), 'tie cell')}, "
+                      f"{plural(len(spare_cells['flop']), 'flip-flop')}), {sum(spare_classes.values())} pin faults: "
+                      + ", ".join(f"{kind} {spare_classes[kind]}" for kind in names if spare_classes[kind]) + "\n")
+        else:
+            out.write("Spare cells: none\n")
         out.write(f"Scan patterns: {args.patterns}, and the chain test\n")
         if tap_blocks:
             out.write(f"TAP test: {tap_blocks} blocks of {tap_cycles} TAP cycles in all, each after a chain load\n")
@@ -356,6 +405,15 @@ def main():
                       f"{multiple[('tap', 1)]}, {multiple[('tap', 3)]}, {multiple[('tap', 5)]}\n")
         out.write(f"Defect level, Williams-Brown with the fault coverage and an assumed yield of {args.yield_assumed}: "
                   f"{defect_level * 1e6:.0f} ppm\n\n")
+        if sets:
+            out.write(f"Pattern sets, each graded three-valued without fault dropping; test time at "
+                      f"{1000 / args.period_ns:.0f} MHz with the chain test" + (" and the TAP test" if tap_blocks else "")
+                      + "\n")
+            out.write(f"  {'set':<14} {'patterns':>8} {'cycles':>10} {'ms':>8}  faults detected by at least 1, 3 and 5\n")
+            for name, count, set_cycles, profile in sets:
+                out.write(f"  {name:<14} {count:8d} {set_cycles:10d} {set_cycles * args.period_ns * 1e-6:8.2f}  "
+                          f"{profile[0]}, {profile[1]}, {profile[2]}\n")
+            out.write("\n")
         if test_coverage < args.target:
             out.write(f"Test coverage is under the {args.target:.0f}% target.\n")
         out.write("Faults not detected, by cause\n")

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <iomanip>
 #include <iostream>
 #include <queue>
 #include <sstream>
@@ -254,7 +255,14 @@ class Simulator {
   const Value &good(int gate) const { return good_[gate]; }
 
   // Bits of the block where the fault flips a known output value to the other known value
-  Word detect(const Fault &fault, Word mask) {
+  Word detect(const Fault &fault, Word mask, std::vector<std::pair<int, Word>> *seen = nullptr) {
+    Word detected = propagate(fault, mask, seen);
+    restore();
+    return detected;
+  }
+
+  // Leave the faulty machine in place, for a look at the fault's path, until restore()
+  Word propagate(const Fault &fault, Word mask, std::vector<std::pair<int, Word>> *seen = nullptr) {
     const Gate &gate = net_.gates[fault.gate];
     Value forced = fault.value ? kOne : kZero;
     Value start;
@@ -283,16 +291,25 @@ class Simulator {
         if (value != faulty_[g]) set(g, value);
       }
       for (int g : touched_) {
-        if (net_.is_output[g])
-          detected |= (good_[g].one & faulty_[g].zero) | (good_[g].zero & faulty_[g].one);
+        if (!net_.is_output[g]) continue;
+        Word hit = ((good_[g].one & faulty_[g].zero) | (good_[g].zero & faulty_[g].one)) & mask;
+        detected |= hit;
+        if (seen && hit) seen->push_back({g, hit});
       }
     }
+    return detected & mask;
+  }
+
+  void restore() {
     for (int g : touched_) {
       faulty_[g] = good_[g];
       touched_flag_[g] = 0;
     }
     touched_.clear();
-    return detected & mask;
+  }
+
+  bool differs(int gate, Word bit) const {
+    return ((good_[gate].one ^ faulty_[gate].one) | (good_[gate].zero ^ faulty_[gate].zero)) & bit;
   }
 
  private:
@@ -402,16 +419,84 @@ static std::vector<std::string> read_names(const std::string &path) {
   return names;
 }
 
+// Known inputs in the fan-in of each output, as bit sets over the input positions
+struct Cones {
+  size_t words = 0;
+  std::vector<int> of_gate;
+  std::vector<int> gate;
+  std::vector<std::vector<Word>> bits;
+  std::vector<int> size;
+};
+
+static Cones output_cones(const Network &net, const std::vector<char> &unknown) {
+  Cones cones;
+  cones.words = (net.inputs.size() + 63) / 64;
+  cones.of_gate.assign(net.gates.size(), -1);
+  std::vector<int> position(net.gates.size(), -1);
+  for (size_t i = 0; i < net.inputs.size(); i++) position[net.inputs[i]] = i;
+  std::vector<int> stamp(net.gates.size(), -1);
+  std::vector<int> stack;
+  for (int output : net.outputs) {
+    if (cones.of_gate[output] >= 0) continue;
+    int index = cones.bits.size();
+    cones.of_gate[output] = index;
+    std::vector<Word> bits(cones.words, 0);
+    int count = 0;
+    stack.assign(1, output);
+    stamp[output] = index;
+    while (!stack.empty()) {
+      int g = stack.back();
+      stack.pop_back();
+      int p = position[g];
+      if (p >= 0 && !unknown[p]) {
+        bits[p / 64] |= Word(1) << (p % 64);
+        count++;
+      }
+      for (int input : net.gates[g].inputs) {
+        if (stamp[input] == index) continue;
+        stamp[input] = index;
+        stack.push_back(input);
+      }
+    }
+    cones.gate.push_back(output);
+    cones.bits.push_back(std::move(bits));
+    cones.size.push_back(count);
+  }
+  return cones;
+}
+
+// splitmix64, so that the fill is the same with every compiler and library
+struct Fill {
+  uint64_t state;
+  explicit Fill(uint64_t seed) : state(seed) {}
+  uint64_t next() {
+    uint64_t z = (state += 0x9e3779b97f4a7c15ULL);
+    z = (z ^ (z >> 30)) * 0xbf58476d1ce4e5b9ULL;
+    z = (z ^ (z >> 27)) * 0x94d049bb133111ebULL;
+    return z ^ (z >> 31);
+  }
+};
+
+struct Cube {
+  std::vector<Word> care;
+  std::vector<Word> value;
+  size_t count = 0;
+  std::vector<int> parents;
+};
+
 static void usage() {
   std::cout << "usage: fault_sim BENCH PATTERNS [--quaigh [--unique]] [--faults FILE --result FILE] [--unknown FILE]"
-               " [--responses FILE] [--compact FILE]\n";
+               " [--responses FILE] [--compact FILE [--kept-result FILE]] [--merge FILE [--care cone|justified]"
+               " [--seed N] [--cubes FILE]]\n";
   std::exit(2);
 }
 
 int main(int argc, char **argv) {
   if (argc < 3) usage();
   std::string bench = argv[1], pattern_path = argv[2];
-  std::string fault_path, result_path, unknown_path, response_path, compact_path;
+  std::string fault_path, result_path, unknown_path, response_path, compact_path, kept_result_path, merge_path,
+      cube_path, care_mode = "justified";
+  uint64_t seed = 1;
   bool quaigh = false, unique = false;
   for (int i = 3; i < argc; i++) {
     std::string option = argv[i];
@@ -426,8 +511,17 @@ int main(int argc, char **argv) {
     else if (option == "--unknown") unknown_path = next();
     else if (option == "--responses") response_path = next();
     else if (option == "--compact") compact_path = next();
+    else if (option == "--kept-result") kept_result_path = next();
+    else if (option == "--merge") merge_path = next();
+    else if (option == "--care") care_mode = next();
+    else if (option == "--cubes") cube_path = next();
+    else if (option == "--seed") seed = std::stoull(next());
     else usage();
   }
+  bool merging = !merge_path.empty();
+  if (care_mode != "cone" && care_mode != "justified") fail("--care takes cone or justified");
+  if (!kept_result_path.empty() && compact_path.empty()) fail("--kept-result needs --compact");
+  if (merging && quaigh) fail("--merge works on the output faults of --faults, not on quaigh's fault list");
 
   Network net = read_bench(bench);
   std::vector<std::string> patterns = read_patterns(pattern_path, net.inputs.size());
@@ -473,27 +567,40 @@ int main(int argc, char **argv) {
   std::cout << "fault-sim: " << faults.size() << " faults, " << (unknown_path.empty() ? "two" : "three")
             << "-valued, no fault dropping" << std::endl;
 
+  Simulator simulator(net);
+  size_t blocks = (patterns.size() + 63) / 64;
+
+  // Load one block of 64 patterns, or of their care bits alone, with the unknown inputs at X
+  auto load_block = [&](size_t block, Word &mask, const std::vector<Cube> *cubes) {
+    size_t base = block * 64, count = std::min<size_t>(64, patterns.size() - base);
+    mask = count == 64 ? ~Word(0) : ((Word(1) << count) - 1);
+    std::vector<Value> inputs(net.inputs.size(), Value{0, 0});
+    for (size_t i = 0; i < net.inputs.size(); i++) {
+      if (unknown[i]) continue;
+      Word one = 0, known = mask;
+      for (size_t p = 0; p < count; p++) {
+        if (patterns[base + p][i] == '1') one |= Word(1) << p;
+        if (cubes) {
+          const std::vector<Word> &care = (*cubes)[base + p].care;
+          if (care.empty() || !(care[i / 64] >> (i % 64) & 1)) known &= ~(Word(1) << p);
+        }
+      }
+      inputs[i] = {one & known, ~one & known};
+    }
+    simulator.run_good(inputs);
+    return count;
+  };
+
   std::vector<long> detections(faults.size(), 0);
   std::vector<long> first(faults.size(), -1);
   std::ofstream responses;
   if (!response_path.empty()) responses.open(response_path);
-  Simulator simulator(net);
-  size_t blocks = (patterns.size() + 63) / 64;
-  std::vector<Word> matrix_row(blocks, 0);
   std::vector<std::vector<Word>> fault_bits;
-  if (!compact_path.empty()) fault_bits.assign(faults.size(), std::vector<Word>(blocks, 0));
+  if (!compact_path.empty() || merging) fault_bits.assign(faults.size(), std::vector<Word>(blocks, 0));
   for (size_t block = 0; block < blocks; block++) {
-    size_t base = block * 64, count = std::min<size_t>(64, patterns.size() - base);
-    Word mask = count == 64 ? ~Word(0) : ((Word(1) << count) - 1);
-    std::vector<Value> inputs(net.inputs.size(), Value{0, 0});
-    for (size_t i = 0; i < net.inputs.size(); i++) {
-      if (unknown[i]) continue;
-      Word one = 0;
-      for (size_t p = 0; p < count; p++)
-        if (patterns[base + p][i] == '1') one |= Word(1) << p;
-      inputs[i] = {one, ~one & mask};
-    }
-    simulator.run_good(inputs);
+    size_t base = block * 64;
+    Word mask;
+    size_t count = load_block(block, mask, nullptr);
     if (responses.is_open()) {
       for (size_t p = 0; p < count; p++) {
         std::string text;
@@ -519,50 +626,299 @@ int main(int argc, char **argv) {
   for (long count : detections) detected += count > 0;
   std::cout << "fault-sim: detected " << detected << " of " << faults.size() << " faults" << std::endl;
 
-  if (!result_path.empty()) {
-    std::ofstream out(result_path);
+  auto write_result = [&](const std::string &path, const std::vector<long> &counts, const std::vector<long> &firsts) {
+    std::ofstream out(path);
     out << "# gate value detections first_pattern, written by scripts/atpg/fault_sim\n";
     for (size_t f = 0; f < faults.size(); f++) {
-      out << net.names[faults[f].gate] << " " << faults[f].value << " " << detections[f] << " ";
-      if (first[f] < 0) out << "-\n";
-      else out << first[f] << "\n";
+      out << net.names[faults[f].gate] << " " << faults[f].value << " " << counts[f] << " ";
+      if (firsts[f] < 0) out << "-\n";
+      else out << firsts[f] << "\n";
+    }
+  };
+  if (!result_path.empty()) write_result(result_path, detections, first);
+  if (compact_path.empty() && !merging) return 0;
+
+  // Keep the pattern that detects most of the faults still open, until every detected fault is covered
+  std::vector<std::vector<int>> by_pattern(patterns.size());
+  std::vector<std::vector<int>> by_fault(faults.size());
+  for (size_t f = 0; f < faults.size(); f++) {
+    for (size_t block = 0; block < blocks; block++) {
+      for (Word bits = fault_bits[f][block]; bits; bits &= bits - 1) {
+        int p = block * 64 + __builtin_ctzll(bits);
+        by_pattern[p].push_back(f);
+        by_fault[f].push_back(p);
+      }
+    }
+    std::vector<Word>().swap(fault_bits[f]);
+  }
+  std::vector<long> gain(patterns.size());
+  for (size_t p = 0; p < patterns.size(); p++) gain[p] = by_pattern[p].size();
+  std::vector<int> covered_by(faults.size(), -1);
+  std::vector<int> kept;
+  while (true) {
+    size_t best = 0;
+    for (size_t p = 1; p < patterns.size(); p++)
+      if (gain[p] > gain[best]) best = p;
+    if (patterns.empty() || gain[best] == 0) break;
+    kept.push_back(best);
+    for (int f : by_pattern[best]) {
+      if (covered_by[f] >= 0) continue;
+      covered_by[f] = best;
+      for (int p : by_fault[f]) gain[p]--;
+    }
+  }
+  std::sort(kept.begin(), kept.end());
+  std::cout << "fault-sim: kept " << kept.size() << " of " << patterns.size() << " patterns" << std::endl;
+  if (!compact_path.empty()) {
+    std::ofstream out(compact_path);
+    for (int p : kept) out << p << "\n";
+  }
+
+  // Grade of the kept patterns alone, for their multiple-detection profile
+  if (!kept_result_path.empty()) {
+    std::vector<long> kept_counts(faults.size(), 0), kept_first(faults.size(), -1);
+    std::vector<long> renumber(patterns.size(), -1);
+    for (size_t k = 0; k < kept.size(); k++) renumber[kept[k]] = k;
+    for (size_t f = 0; f < faults.size(); f++) {
+      for (int p : by_fault[f]) {
+        if (renumber[p] < 0) continue;
+        kept_counts[f]++;
+        if (kept_first[f] < 0 || renumber[p] < kept_first[f]) kept_first[f] = renumber[p];
+      }
+    }
+    write_result(kept_result_path, kept_counts, kept_first);
+  }
+  if (!merging) return 0;
+  std::vector<std::vector<int>>().swap(by_pattern);
+  std::vector<std::vector<int>>().swap(by_fault);
+
+  // Faults that each kept pattern must keep: those that the cover took from it
+  Cones cones = output_cones(net, unknown);
+  size_t words = cones.words;
+  long cone_total = 0;
+  for (int size : cones.size) cone_total += size;
+  std::cout << "fault-sim: " << cones.size.size() << " output cones, " << cone_total / std::max<size_t>(1, cones.size.size())
+            << " known inputs in the mean cone" << std::endl;
+  std::vector<std::vector<int>> kept_by_pattern(patterns.size());
+  for (size_t f = 0; f < faults.size(); f++)
+    if (covered_by[f] >= 0) kept_by_pattern[covered_by[f]].push_back(f);
+  auto block_used = [&](size_t block) {
+    for (size_t p = block * 64; p < std::min(patterns.size(), block * 64 + 64); p++)
+      if (!kept_by_pattern[p].empty()) return true;
+    return false;
+  };
+  std::vector<int> position(net.gates.size(), -1);
+  for (size_t i = 0; i < net.inputs.size(); i++) position[net.inputs[i]] = i;
+
+  // Choose for each fault the output with the smallest cone that sees it in its pattern
+  std::vector<int> chosen(faults.size(), -1);
+  std::vector<std::pair<int, Word>> seen;
+  std::vector<Cube> cubes(patterns.size());
+  std::vector<int> stamp(net.gates.size(), -1), region_stamp(net.gates.size(), -1);
+  std::vector<int> region, walk, pending;
+  int region_token = 0;
+  for (size_t block = 0; block < blocks; block++) {
+    if (!block_used(block)) continue;
+    Word mask;
+    load_block(block, mask, nullptr);
+    for (size_t lane = 0; lane < 64 && block * 64 + lane < patterns.size(); lane++) {
+      int p = block * 64 + lane;
+      if (kept_by_pattern[p].empty()) continue;
+      Word bit = Word(1) << lane;
+      Cube &cube = cubes[p];
+      cube.care.assign(words, 0);
+      auto level = [&](int g) {
+        const Value &v = simulator.good(g);
+        return (v.one & bit) ? 1 : (v.zero & bit) ? 0 : -1;
+      };
+      pending.clear();
+      for (int f : kept_by_pattern[p]) {
+        seen.clear();
+        simulator.propagate(faults[f], mask, &seen);
+        for (auto &item : seen) {
+          if (!(item.second & bit)) continue;
+          int cone = cones.of_gate[item.first];
+          if (chosen[f] < 0 || cones.size[cone] < cones.size[chosen[f]]) chosen[f] = cone;
+        }
+        if (chosen[f] < 0) fail("pattern " + std::to_string(p) + " does not detect " + net.names[faults[f].gate]);
+        if (care_mode == "cone") {
+          simulator.restore();
+          for (size_t w = 0; w < words; w++) cube.care[w] |= cones.bits[chosen[f]][w];
+          continue;
+        }
+
+        // Take the gates that carry the fault effect to that output, and ask for the good value of their side inputs
+        region_token++;
+        int output = cones.gate[chosen[f]];
+        region.assign(1, output);
+        walk.assign(1, output);
+        region_stamp[output] = region_token;
+        while (!walk.empty()) {
+          int g = walk.back();
+          walk.pop_back();
+          if (g == faults[f].gate) continue;
+          for (int input : net.gates[g].inputs) {
+            if (region_stamp[input] == region_token || !simulator.differs(input, bit)) continue;
+            region_stamp[input] = region_token;
+            region.push_back(input);
+            walk.push_back(input);
+          }
+        }
+        for (int g : region) {
+          if (g == faults[f].gate) continue;
+          const Gate &gate = net.gates[g];
+          auto inside = [&](int k) { return region_stamp[gate.inputs[k]] == region_token; };
+          if (gate.kind == MUX) {
+            int select = inside(0) ? -1 : level(gate.inputs[0]);
+            if (!inside(0)) pending.push_back(gate.inputs[0]);
+            if (!inside(1) && select != 0) pending.push_back(gate.inputs[1]);
+            if (!inside(2) && select != 1) pending.push_back(gate.inputs[2]);
+            continue;
+          }
+          for (size_t k = 0; k < gate.inputs.size(); k++)
+            if (!inside(k)) pending.push_back(gate.inputs[k]);
+        }
+        simulator.restore();
+        pending.push_back(faults[f].gate);
+      }
+
+      // Justify each asked value back to the inputs, through one controlling input where there is one
+      while (!pending.empty()) {
+        int g = pending.back();
+        pending.pop_back();
+        if (stamp[g] == p) continue;
+        stamp[g] = p;
+        const Gate &gate = net.gates[g];
+        int value = level(g);
+        if (gate.kind == INPUT) {
+          if (position[g] >= 0 && !unknown[position[g]]) cube.care[position[g] / 64] |= Word(1) << (position[g] % 64);
+          continue;
+        }
+        if (value < 0 || gate.kind == ZERO || gate.kind == ONE) continue;
+        if (gate.kind == AND || gate.kind == NAND || gate.kind == OR || gate.kind == NOR) {
+          int control = (gate.kind == AND || gate.kind == NAND) ? 0 : 1;
+          int inverted = (gate.kind == NAND || gate.kind == NOR) ? 1 : 0;
+          if ((value ^ inverted) == control) {
+            int pick = -1;
+            for (int input : gate.inputs) {
+              if (level(input) != control) continue;
+              if (pick < 0 || (stamp[input] == p && stamp[pick] != p)) pick = input;
+            }
+            if (pick >= 0) {
+              pending.push_back(pick);
+              continue;
+            }
+          }
+        }
+        if (gate.kind == MUX) {
+          int select = level(gate.inputs[0]);
+          if (select >= 0) pending.push_back(gate.inputs[0]);
+          if (select != 0) pending.push_back(gate.inputs[1]);
+          if (select != 1) pending.push_back(gate.inputs[2]);
+          continue;
+        }
+        for (int input : gate.inputs) pending.push_back(input);
+      }
     }
   }
 
-  // Keep the pattern that detects most of the faults still open, until every detected fault is covered
-  if (!compact_path.empty()) {
-    std::vector<std::vector<int>> by_pattern(patterns.size());
-    std::vector<std::vector<int>> by_fault(faults.size());
-    for (size_t f = 0; f < faults.size(); f++) {
-      for (size_t block = 0; block < blocks; block++) {
-        for (Word bits = fault_bits[f][block]; bits; bits &= bits - 1) {
-          int p = block * 64 + __builtin_ctzll(bits);
-          by_pattern[p].push_back(f);
-          by_fault[f].push_back(p);
+  // Simulate each cube with every other input at X, and give a fault that it loses the whole cone of its output
+  if (care_mode == "justified") {
+    size_t widened = 0, checked = 0;
+    for (size_t block = 0; block < blocks; block++) {
+      if (!block_used(block)) continue;
+      Word mask;
+      size_t count = load_block(block, mask, &cubes);
+      for (size_t lane = 0; lane < count; lane++) {
+        for (int f : kept_by_pattern[block * 64 + lane]) {
+          checked++;
+          if (simulator.detect(faults[f], mask) >> lane & 1) continue;
+          for (size_t w = 0; w < words; w++) cubes[block * 64 + lane].care[w] |= cones.bits[chosen[f]][w];
+          widened++;
         }
       }
-      std::vector<Word>().swap(fault_bits[f]);
     }
-    std::vector<long> gain(patterns.size());
-    for (size_t p = 0; p < patterns.size(); p++) gain[p] = by_pattern[p].size();
-    std::vector<char> covered(faults.size(), 0);
-    std::vector<int> kept;
-    while (true) {
-      size_t best = 0;
-      for (size_t p = 1; p < patterns.size(); p++)
-        if (gain[p] > gain[best]) best = p;
-      if (patterns.empty() || gain[best] == 0) break;
-      kept.push_back(best);
-      for (int f : by_pattern[best]) {
-        if (covered[f]) continue;
-        covered[f] = 1;
-        for (int p : by_fault[f]) gain[p]--;
+    std::cout << "fault-sim: " << checked - widened << " of " << checked << " kept faults detected by their justified care "
+              << "bits, " << widened << " given their whole cone" << std::endl;
+  }
+
+  // Merge each cube into the first merged cube that it agrees with, the largest cubes first
+  std::vector<int> order;
+  size_t care_total = 0, known = 0;
+  for (char flag : unknown) known += !flag;
+  for (size_t p = 0; p < patterns.size(); p++) {
+    Cube &cube = cubes[p];
+    if (cube.care.empty()) continue;
+    cube.value.assign(words, 0);
+    for (size_t i = 0; i < net.inputs.size(); i++)
+      if (patterns[p][i] == '1') cube.value[i / 64] |= Word(1) << (i % 64);
+    for (size_t w = 0; w < words; w++) {
+      cube.value[w] &= cube.care[w];
+      cube.count += __builtin_popcountll(cube.care[w]);
+    }
+    care_total += cube.count;
+    order.push_back(p);
+  }
+  std::cout << "fault-sim: " << order.size() << " cubes, " << std::fixed << std::setprecision(2)
+            << (order.empty() ? 0.0 : 100.0 * care_total / (double(order.size()) * known)) << "% care bits" << std::endl;
+  std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return cubes[a].count > cubes[b].count; });
+  std::vector<Cube> merged;
+  for (int p : order) {
+    const Cube &cube = cubes[p];
+    Cube *target = nullptr;
+    for (Cube &candidate : merged) {
+      bool clash = false;
+      for (size_t w = 0; w < words && !clash; w++)
+        clash = (candidate.care[w] & cube.care[w] & (candidate.value[w] ^ cube.value[w])) != 0;
+      if (!clash) {
+        target = &candidate;
+        break;
       }
     }
-    std::sort(kept.begin(), kept.end());
-    std::ofstream out(compact_path);
-    for (int p : kept) out << p << "\n";
-    std::cout << "fault-sim: kept " << kept.size() << " of " << patterns.size() << " patterns" << std::endl;
+    if (!target) {
+      merged.push_back(cube);
+      merged.back().parents.assign(1, p);
+      continue;
+    }
+    for (size_t w = 0; w < words; w++) {
+      target->value[w] |= cube.value[w];
+      target->care[w] |= cube.care[w];
+    }
+    target->parents.push_back(p);
   }
+
+  // Fill the other known inputs from the seed, and the unknown ones with 0
+  Fill fill(seed);
+  std::ofstream out(merge_path);
+  out << "* Merged patterns written by scripts/atpg/fault_sim\n";
+  std::ofstream cube_out;
+  if (!cube_path.empty()) {
+    cube_out.open(cube_path);
+    cube_out << "# merged pattern: the patterns merged into it, then its care bits (X for the others)\n";
+  }
+  size_t merged_care = 0;
+  for (size_t m = 0; m < merged.size(); m++) {
+    const Cube &cube = merged[m];
+    std::string bits(net.inputs.size(), '0'), text(net.inputs.size(), 'X');
+    Word draw = 0;
+    for (size_t i = 0; i < net.inputs.size(); i++) {
+      if (i % 64 == 0) draw = fill.next();
+      if (cube.care[i / 64] >> (i % 64) & 1) {
+        bits[i] = (cube.value[i / 64] >> (i % 64) & 1) ? '1' : '0';
+        text[i] = bits[i];
+        merged_care++;
+      } else if (!unknown[i]) {
+        bits[i] = (draw >> (i % 64) & 1) ? '1' : '0';
+      }
+    }
+    out << m + 1 << ": " << bits << "\n";
+    if (cube_out.is_open()) {
+      cube_out << m + 1 << ":";
+      for (int p : cube.parents) cube_out << " " << p;
+      cube_out << "\n" << text << "\n";
+    }
+  }
+  std::cout << "fault-sim: merged " << order.size() << " cubes into " << merged.size() << " patterns, "
+            << (merged.empty() ? 0.0 : 100.0 * merged_care / (double(merged.size()) * known)) << "% care bits" << std::endl;
   return 0;
 }

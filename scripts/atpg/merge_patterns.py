@@ -41,6 +41,39 @@ def write_patterns(path, patterns):
             out.write(f"{number}: {''.join(bits)}\n")
 
 
+def read_result(path):
+    result = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 4:
+                sys.exit(f"merge-patterns: FAIL {path}:{number}: unparsed line '{line.strip()}'")
+            result[(words[0], words[1])] = (int(words[2]), None if words[3] == "-" else int(words[3]))
+    return result
+
+
+def restore(paths, width, output):
+    reference_path, graded_path, source_path, base_path = paths
+    reference = read_result(reference_path)
+    graded = read_result(graded_path)
+    if reference.keys() != graded.keys():
+        sys.exit(f"merge-patterns: FAIL {reference_path} and {graded_path} grade different faults")
+    source = read_patterns(source_path, width)
+    base = read_patterns(base_path, width)
+    lost = [key for key, (detections, first) in reference.items() if detections and not graded[key][0]]
+    added = sorted({reference[key][1] for key in lost})
+    for key in lost[:20]:
+        say(f"lost {key[0]} stuck at {key[1]}, pattern {reference[key][1] + 1} of {source_path} added back")
+    if len(lost) > 20:
+        say(f"and {len(lost) - 20} more lost faults")
+    write_patterns(output, [list(bits) for bits in base] + [list(source[number]) for number in added])
+    say(f"{len(lost)} faults detected in {reference_path} are missed by {base_path}; {len(added)} patterns of "
+        f"{source_path} added back, "
+        f"{len(base) + len(added)} written to {output}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True, help="the whole model")
@@ -52,6 +85,9 @@ def main():
                              "pin fault that BASE misses")
     parser.add_argument("--extra", help="patterns over the model inputs to append in top-up mode")
     parser.add_argument("--select", nargs=2, metavar=("KEPT", "BASE"), help="write the patterns of BASE listed in KEPT")
+    parser.add_argument("--restore", nargs=4, metavar=("REFERENCE", "GRADED", "SOURCE", "BASE"),
+                        help="add to BASE, graded in GRADED, the pattern of SOURCE that REFERENCE names as the first "
+                             "to detect each fault that BASE misses")
     args = parser.parse_args()
 
     inputs = bench_inputs(args.bench)
@@ -61,6 +97,9 @@ def main():
             kept = [int(line) for line in handle if line.strip()]
         write_patterns(args.output, [base[number] for number in kept])
         say(f"{len(kept)} of {len(base)} patterns kept, written to {args.output}")
+        return
+    if args.restore:
+        restore(args.restore, len(inputs), args.output)
         return
     position = {name: index for index, name in enumerate(inputs)}
     rng = random.Random(args.seed)

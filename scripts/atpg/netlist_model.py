@@ -97,6 +97,32 @@ def read_macros(paths):
     return macros
 
 
+# Spare cells for metal-only changes, by their fixed names
+SPARE_GATES = {"inv": "sg13g2_inv_1", "buf": "sg13g2_buf_1", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1",
+               "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1"}
+SPARE_NAME = re.compile(r"spare_c\d+_(?:(?P<gate>" + "|".join(SPARE_GATES) + r")(?:_\d+)?|(?P<flop>sdff)\w*|(?P<tie>tie)\w*)$")
+
+
+def spare_kind(instance):
+    match = SPARE_NAME.match(instance.split(".")[-1])
+    if not match:
+        return None
+    return "gate" if match.group("gate") else "flop" if match.group("flop") else "tie"
+
+
+def spare_problem(instance, master):
+    match = SPARE_NAME.match(instance.split(".")[-1])
+    if match.group("gate"):
+        expected = [SPARE_GATES[match.group("gate")]]
+    elif match.group("flop"):
+        expected = ["sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"]
+    else:
+        expected = ["sg13g2_tielo", "sg13g2_tiehi"]
+    if master not in expected:
+        return f"spare cell {instance} is {master}, its name asks for {' or '.join(expected)}"
+    return None
+
+
 # Netlist
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z_0-9$]*|\d+'[bB][01xXzZ]+|\d+|\[|\]|[(){},;:.=]|\S")
 
@@ -472,6 +498,20 @@ def main():
                 loads[net].append(("cell", name, pin))
     say(f"{len(logic_instances)} logic cells, {len(macro_instances)} macros, {sum(no_logic.values())} cells without logic pins")
 
+    # Spare cells: the cell that the name gives, gate outputs normally without a load
+    spares = collections.Counter()
+    for name in logic_instances:
+        kind = spare_kind(name)
+        if kind is None:
+            continue
+        problem = spare_problem(name, instance_cell[name].name)
+        if problem:
+            fail(problem)
+        outputs_used = any(loads.get(pin_net.get((name, pin))) for pin in instance_cell[name].outputs)
+        spares[kind + (" in use" if kind == "gate" and outputs_used else "")] += 1
+    if spares:
+        say("spare cells: " + ", ".join(f"{count} {kind}" for kind, count in sorted(spares.items())))
+
     # Chain elements
     chain_of = {}
     for chain, items in elements.items():
@@ -609,6 +649,7 @@ def main():
     if len(loose) > 5:
         note(f"  and {len(loose) - 5} more, listed in clock_reset.txt")
     note(f"latches: {len(lockups)}")
+    note("spare cells: " + (", ".join(f"{count} {kind}" for kind, count in sorted(spares.items())) or "none"))
 
     # Trace clocks back to their ports
     def clock_path(net, values):

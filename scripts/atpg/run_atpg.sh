@@ -15,6 +15,7 @@ quaigh=${QUAIGH:?QUAIGH must name the quaigh binary}
 jobs=${ATPG_JOBS:-4}
 part_gates=${ATPG_PART_GATES:-12000}
 seed=${ATPG_SEED:-1}
+merge_rounds=${ATPG_MERGE_ROUNDS:-3}
 chain_count=${ATPG_CHAIN_COUNT:-16}
 clocks=${ATPG_CLOCKS:-core_clk ring_clk}
 constants=${ATPG_CONSTANTS:-test_mode=1 core_rst_n=1 ring_rst_n=1 trst_n=0 tck=0 tms=1}
@@ -36,6 +37,7 @@ fail() {
 
 # Check tools and inputs
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[[ $merge_rounds =~ ^[1-9][0-9]*$ ]] || fail "ATPG_MERGE_ROUNDS must be 1 or more, not '$merge_rounds'"
 for tool in g++ "$python" "$quaigh" bc sha256sum; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
@@ -107,13 +109,35 @@ step top-up "$python" scripts/atpg/merge_patterns.py --bench "$model/model.bench
   --top-up "$out/merge/overlay.result" "$out/merge/overlay.patterns" --extra "$out/merge/check.patterns" \
   --output "$out/merge/all.patterns"
 step compact "$sim" "$model/model.bench" "$out/merge/all.patterns" --faults "$model/pin_fault_gates.txt" \
-  --unknown "$model/unknown_inputs.txt" --result "$out/merge/all.result" --compact "$out/merge/kept.txt"
+  --unknown "$model/unknown_inputs.txt" --result "$out/merge/all.result" --compact "$out/merge/kept.txt" \
+  --kept-result "$out/merge/cover.result" --merge "$out/merge/round_1.patterns" --seed "$seed" \
+  --cubes "$out/merge/round_1.cubes"
 step select "$python" scripts/atpg/merge_patterns.py --bench "$model/model.bench" --parts "$out/parts" \
-  --select "$out/merge/kept.txt" "$out/merge/all.patterns" --output "$out/merge/final.patterns"
+  --select "$out/merge/kept.txt" "$out/merge/all.patterns" --output "$out/merge/cover.patterns"
+
+# Merge the kept patterns again on their care bits, and keep a cover of the last round
+for round in $(seq 2 "$merge_rounds"); do
+  step "merge-$round" "$sim" "$model/model.bench" "$out/merge/round_$((round - 1)).patterns" \
+    --faults "$model/pin_fault_gates.txt" --unknown "$model/unknown_inputs.txt" --merge "$out/merge/round_$round.patterns" \
+    --seed "$((seed + round - 1))" --cubes "$out/merge/round_$round.cubes"
+done
+step cover "$sim" "$model/model.bench" "$out/merge/round_$merge_rounds.patterns" --faults "$model/pin_fault_gates.txt" \
+  --unknown "$model/unknown_inputs.txt" --compact "$out/merge/compacted.kept" --kept-result "$out/merge/compacted.result"
+step select-last "$python" scripts/atpg/merge_patterns.py --bench "$model/model.bench" --parts "$out/parts" \
+  --select "$out/merge/compacted.kept" "$out/merge/round_$merge_rounds.patterns" --output "$out/merge/compacted.patterns"
+
+# Add back an uncompacted pattern for any fault that the merge lost
+step restore "$python" scripts/atpg/merge_patterns.py --bench "$model/model.bench" --parts "$out/parts" \
+  --restore "$out/merge/all.result" "$out/merge/compacted.result" "$out/merge/all.patterns" \
+  "$out/merge/compacted.patterns" --output "$out/merge/final.patterns"
 
 # Grade the final patterns with every unknown input at X, without fault dropping
 step grade "$sim" "$model/model.bench" "$out/merge/final.patterns" --faults "$model/pin_fault_gates.txt" \
   --unknown "$model/unknown_inputs.txt" --result "$out/grade/final.result" --responses "$out/grade/responses.txt"
+
+# Fail on any fault that the uncompacted patterns detect and the final ones miss
+step loss-check "$python" scripts/atpg/check_loss.py --reference "$out/merge/all.result" --graded "$out/grade/final.result" \
+  --lost "$out/grade/lost.txt"
 
 # Grade the faults that the final patterns miss on every merged pattern with the macro outputs known
 awk '!/^#/ && $3 == 0 { print $1, $2 }' "$out/grade/final.result" > "$out/grade/missed.txt"
@@ -144,8 +168,12 @@ step patterns "$python" scripts/atpg/write_patterns.py --netlist "$netlist" --de
 # Classify and report
 shift_cycles=$(awk '$1 == "chain" && NF == 5 && $3 > longest { longest = $3 } END { print longest + 0 }' "$out/patterns.txt")
 printf "%-14s %8d s\n" "all" "$(( $(date +%s) - start_all ))" >> "$out/times.txt"
+count() { grep -c '^[0-9]' "$1"; }
 step classify "$python" scripts/atpg/classify.py --model "$model" --parts "$out/parts" --checked "$out/merge/checked.txt" \
   --graded "$out/grade/final.result" --shadow "$out/grade/shadow.result" --patterns "$patterns" --shift-cycles "$shift_cycles" \
+  --set uncompacted "$(count "$out/merge/all.patterns")" "$out/merge/all.result" \
+  --set "greedy cover" "$(count "$out/merge/cover.patterns")" "$out/merge/cover.result" \
+  --set compacted "$patterns" "$out/grade/final.result" \
   --commands "$out/commands.txt" --times "$out/times.txt" --faults "$out/faults.txt" --report "$out/atpg_report.txt" \
   "${classify_tap_args[@]}"
 echo "atpg: done in $(( $(date +%s) - start_all )) s, report in $out/atpg_report.txt"

@@ -13,6 +13,12 @@ def escape(name):
     return name if name.replace("_", "a").isalnum() and not name[0].isdigit() else "\\" + name + " "
 
 
+SPARE_PINS = {"inv": ("sg13g2_inv_1", ["A"], "Y"), "buf": ("sg13g2_buf_1", ["A"], "X"),
+              "nand2": ("sg13g2_nand2_1", ["A", "B"], "Y"), "nor2": ("sg13g2_nor2_1", ["A", "B"], "Y"),
+              "a21oi": ("sg13g2_a21oi_1", ["A1", "A2", "B1"], "Y"), "o21ai": ("sg13g2_o21ai_1", ["A1", "A2", "B1"], "Y"),
+              "mux2": ("sg13g2_mux2_1", ["A0", "A1", "S"], "X"), "xor2": ("sg13g2_xor2_1", ["A", "B"], "X")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -20,6 +26,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--off-chain", default=None, help="prefix of the flip-flops that stay off the chains")
+    parser.add_argument("--spares", action="store_true", help="add spare gates, tie cells and a spare flip-flop")
     parser.add_argument("--output", required=True, help="scan netlist")
     parser.add_argument("--report", required=True, help="chain report")
     args = parser.parse_args()
@@ -41,6 +48,29 @@ def main():
             q_net[name] = (connections.get("Q") or [None])[0]
             if q_net[name] is None:
                 sys.exit(f"small-case: FAIL {name} has no Q net")
+    # Spare cells: tie cells, gates with their outputs left open, and a flip-flop at the end of the last chain
+    if args.spares:
+        for group in ("c00", "c01"):
+            netlist.instances.append(("sg13g2_tielo", f"spare_{group}_tielo", {"L_LO": [f"spare_{group}_low"]}))
+            netlist.instances.append(("sg13g2_tiehi", f"spare_{group}_tiehi", {"L_HI": [f"spare_{group}_high"]}))
+        gates = [(f"spare_c00_{kind}", kind) for kind in SPARE_PINS]
+        gates += [("spare_c01_inv_1", "inv"), ("spare_c01_inv_2", "inv"), ("spare_c01_nand2_1", "nand2")]
+        for name, kind in gates:
+            master, inputs, output = SPARE_PINS[kind]
+            tie = "high" if kind in ("nand2", "a21oi", "o21ai") else "low"
+            pins = {pin: [f"spare_{name[6:9]}_{tie}"] for pin in inputs}
+            # Leave some outputs out of the instance and give the others an empty connection, as both occur
+            if kind not in ("inv", "buf"):
+                pins[output] = []
+            netlist.instances.append((master, name, pins))
+        flop = "spare_c00_sdff"
+        netlist.instances.append(("sg13g2_sdfrbpq_1", flop, {"CLK": [args.clock], "D": ["spare_c00_low"],
+                                                            "RESET_B": ["spare_c00_high"], "Q": ["spare_c00_sdff_q"]}))
+        chains[-1].append(flop)
+        q_net[flop] = "spare_c00_sdff_q"
+        print(f"small-case: {len(gates)} spare gates, 4 spare tie cells and {flop} at the end of chain {len(chains) - 1}",
+              flush=True)
+
     scan_data = {}
     for chain, members in enumerate(chains):
         for index, name in enumerate(members):
