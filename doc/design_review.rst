@@ -189,7 +189,7 @@ Later cases
 Release findings
 ----------------
 
-These were found on release 1.1, after sign-off.
+These were found after sign-off, G to J on release 1.1 and K on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +243,19 @@ These were found on release 1.1, after sign-off.
        the stricter deck, and sign-off's antenna check passes; run r24 from an empty build folder: no macro
        input over 180 after round 1, two places over 200 (200.3 and 200.1) and none over 220 in the stricter
        deck
+   * - K
+     - `make fault-injection` on release 1.2's database (run r26) failed on one of 257 faults. AM fault
+       `_45770_/A` stuck at 0, the `test_mode` side of PT0's read data multiplexer for bit 6, failed a compare in
+       Verilator, which held the macro outputs at 0 where the ATPG and Icarus have X. The check judged a value
+       that the class AM does not claim, as it had with `_45237_/A` on r24.
+     - minor
+     - Verilator runs the fault-free netlist and each fault in three fills: macro outputs and power-up state at
+       0, at 1, and random with the macro outputs drawn again at each macro clock edge. A detection counts only if
+       every fill fails a compare. An AM or AT fault that fails in every fill fails the check as a wrong class,
+       and one that fails in some fills is reported as fill-dependent and passes.
+     - `make patsim-ci`: a fault that the chain test detects listed as AM is caught as a wrong class
+       (tests/cases/patsim_detected_as_macro_shadow.faults), and the earlier bad inputs are still caught; runs
+       on r26's database: `_45770_/A` stuck at 0 fails in fills 0 and r1 and not in fill 1, so it passes as
+       fill-dependent (462 s on 4 cores); 67 faults of r26's sample in three fills, 28 detected ones fail in
+       every fill, the 6 DT faults proved by the split included, and none of 23 AM, 5 AT, 5 UB and 6 UR faults
+       fails in every fill (1,707 s and 4,196 s on 4 cores)

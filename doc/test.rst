@@ -1145,9 +1145,62 @@ falling edge, and compares `tdo` and `tdo_en` at nine tenths.
 calls undetectable or untestable, and then 50 faults that the TAP test detects. It injects each at its pin (the
 pin's own wire inside the cell model, or the net for an output pin). A scan-detected fault runs the chain test
 and its first detecting pattern, a TAP-detected fault the chain loads and TAP cycles of all six blocks, and any
-other fault every pattern and every TAP block. Every fault called detected must fail a compare, and no other
-fault may. `make scan-patterns` runs `make atpg`, `make pattern-sim` and `make fault-injection` in turn on the
-final database.
+other fault every pattern and every TAP block. `make scan-patterns` runs `make atpg`, `make pattern-sim` and
+`make fault-injection` in turn on the final database.
+
+The ATPG and Icarus hold the macro outputs and the unreset power-up state at X, which Verilator cannot represent.
+Verilator therefore runs the fault-free netlist and every injected fault in several fills, and a fault counts as
+detected only if it fails a compare in every fill. This is the rule of the TAP test's split on power-up values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill
+     - Macro outputs
+     - Power-up state of flip-flops and latches
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - 1
+     - 1
+   * - r1
+     - random, drawn again at every rising edge of the macro's clock pins
+     - random, Verilator seed 2
+
+`PATSIM_RANDOM_FILLS` sets the number of random fills (r1, r2 and so on, with seeds 2, 3 and so on). The
+fault-free netlist must pass every compare in every fill, because a mismatch in one fill shows that an expected
+value depends on a macro output or power-up value that the tester does not control. Each fault is then judged by
+its class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fails a compare in every fill
+     - In some fills only
+     - In no fill
+   * - DS, DC, DT
+     - pass
+     - fail, the detection depends on the macro outputs or power-up state
+     - fail
+   * - AM, AT
+     - fail, the ATPG's class is wrong
+     - pass, reported as fill-dependent
+     - pass
+   * - UT, UU, UB, UR
+     - fail, the class is wrong
+     - fail
+     - pass
+
+The classes UT, UU, UB and UR are proved for every value of the macro outputs and power-up state, so a failing
+compare in any fill contradicts them. AM and AT only say that the ATPG could not detect the fault with those values
+at X, so a fault that some fills detect and others do not is what these classes allow. Icarus repeats every
+detected fault in four states, and every other fault that some fill detects, for the report only.
+
+To inject chosen faults instead of a sample, give their ids from the fault list, for example
+`make fault-injection PATSIM_FAULT_IDS=43476`. The report `faults/fault_injection.txt` lists each fault with a
+column for each fill (D for a failing compare).
 
 .. list-table::
    :header-rows: 1
@@ -1155,6 +1208,22 @@ final database.
    * - Check
      - Run
      - Result
+   * - faults injected at pins in three fills, the fault that failed in one fill
+     - `make fault-injection PATSIM_FAULT_IDS=43476` on release 1.2's netlist and patterns (run on r26's database)
+     - PASS: AM fault `_45770_/A` stuck at 0 fails a compare in fills 0 and r1 (pattern 1, `u_pt0.rdata[6]`) and
+       not in fill 1, so it is fill-dependent. Icarus shows it as 1 unknown bit. The fault-free netlist passes
+       every pattern and TAP block in all three fills. 462 s on 4 cores
+   * - faults injected at pins in three fills, sample of the r26 injection
+     - `make fault-injection` with 36 named faults of r26's sample on release 1.2's netlist and patterns (run on
+       r26's database)
+     - PASS: 8 DS, 12 DC and 8 DT faults fail a compare in every fill, among them the 9 DC and 6 DT faults
+       (stopped clocks, the 6 DT through the split on power-up values) that fail in Icarus only on unknown bits.
+       Of 8 AM faults, `_45770_/A` stuck at 0 is fill-dependent and 7 fail in no fill. 108 Verilator runs (1,030 s
+       in fill 0, 1,197 s in fill 1, 1,011 s in fill r1) and 29 Icarus runs (1,364 s); 1,707 s on 4 cores
+   * - faults injected at pins in three fills, the other undetectable and untestable faults of r26's sample
+     - `make fault-injection` with 31 named faults on release 1.2's netlist and patterns (run on r26's database)
+     - PASS: none of 5 UB, 6 UR, 15 AM and 5 AT faults fails a compare in any fill. 93 Verilator runs of every
+       pattern and TAP block (5,158 s in fill 0, 5,185 s in fill 1, 5,016 s in fill r1); 4,196 s on 4 cores
    * - loss check, the compacted set against the uncompacted one
      - `make atpg` on r26's database
      - PASS: all 259,900 faults that the 8,944 uncompacted patterns detect are detected by the 1,764 compacted
@@ -1192,10 +1261,11 @@ final database.
    * - every pattern in Verilator, twice, and 120 patterns in Icarus
      - `make pattern-sim` on r17's netlist and patterns (release 1.1)
      - PASS: 35,786,557 bits a Verilator run and 856,256 in Icarus, 0 mismatches, 0 unknown
-   * - faults injected at pins, small cases
+   * - faults injected at pins in three fills, small cases
      - `make patsim-ci`
      - 202 faults (63 DS, 37 DC, 97 UT, 5 UR) on the header_parser case and 250 (27 DS, 73 DC, 50 DT, 83 UT, 17
-       AT) on the TAP case: every detected one fails a compare, no other one does
+       AT) on the TAP case: every detected one fails a compare in every fill, no other one fails in any fill.
+       The whole target took 114 s and 139 s in two runs on 4 cores, and 105 s before the fills
    * - faults injected at pins, full size
      - `make fault-injection` on r24's netlist and patterns (`make scan-patterns`)
      - FAIL, one disagreement: 203 faults (73 DS, 27 DC, 55 UT, 5 UB, 5 UR, 19 AM, 19 AT). All 100 detected
@@ -1213,7 +1283,8 @@ final database.
        macro inputs moved from UU to AM, and 28 of the 34 AM faults are among them.
 
 Each check is first shown failing on a bad input: a pattern file with one expected bit flipped, one expected
-`tdo` bit flipped, a fault that the patterns miss and one that the TAP blocks miss listed as detected, a short
+`tdo` bit flipped, a fault that the patterns miss and one that the TAP blocks miss listed as detected, a fault
+that the chain test detects listed as AM, a short
 unload, a pattern file for another netlist and an open constant (tests/cases/patsim_*), for the ATPG a cell
 without a Liberty function, a wrong detected count, a broken chain, a wrong clock domain, a wrong response, an
 unknown flip-flop, a compacted set without its first pattern (for the loss check) and a spare inverter given
@@ -1246,3 +1317,7 @@ not the 600 of `make pattern-sim`. On the small cases `make patsim-ci` runs both
 compaction keeps every detection but not the number of detections, so fewer faults are seen five times or more than
 with release 1.2's patterns. No netlist with spare cells has been through the ATPG other than the small case of
 `make atpg-ci`.
+
+The fault injection's fills are three choices of the values that four states leave unknown, not a proof over all
+of them, so a fault that fails in every fill can still escape on silicon with other macro outputs or power-up
+values.

@@ -19,6 +19,8 @@ PATSIM_MACROS ?= $(KIT)/sg13g2_sram/lib
 PATSIM_JOBS ?= 6
 PATSIM_SEED ?= 1
 PATSIM_TAP_FAULTS ?= 50
+PATSIM_RANDOM_FILLS ?= 1
+PATSIM_FAULT_IDS ?=
 
 # Icarus runs this many patterns of the full set (the chain test and a random sample), at 16 to 30 cycles a second
 PATSIM_ICARUS_PATTERNS ?= 600
@@ -39,12 +41,14 @@ pattern-sim:
 	python3 scripts/patsim/pattern_sim.py --patterns $(PATSIM_PATTERNS) $(PATSIM_FULL) \
 	  --icarus-patterns $(PATSIM_ICARUS_PATTERNS) --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/full
 
-# At least 100 scan-detected, 100 undetectable and 50 TAP-detected faults
-# About 65 minutes on 6 cores for the r17 fault list, which has no TAP test
+# At least 100 scan-detected, 100 undetectable and 50 TAP-detected faults, each in Verilator in every fill
+# Estimated at two hours on 10 cores for the r26 fault list in three fills, from samples (r26 took 54 minutes in one)
+# PATSIM_FAULT_IDS (comma-separated fault ids) injects only those faults, for example a failing one
 fault-injection:
 	$(call PATSIM_INPUTS,$(PATSIM_PATTERNS) $(PATSIM_FAULTS) $(PATSIM_NETLIST) $(PATSIM_CHAIN_REPORT) $(PATSIM_LIBERTY))
 	python3 scripts/patsim/fault_injection.py --patterns $(PATSIM_PATTERNS) --faults $(PATSIM_FAULTS) $(PATSIM_FULL) \
-	  --tap-detected $(PATSIM_TAP_FAULTS) --seed $(PATSIM_SEED) --out $(PATSIM_OUT)/faults
+	  --tap-detected $(PATSIM_TAP_FAULTS) --random-fills $(PATSIM_RANDOM_FILLS) --seed $(PATSIM_SEED) \
+	  $(if $(PATSIM_FAULT_IDS),--ids $(PATSIM_FAULT_IDS)) --out $(PATSIM_OUT)/faults
 
 # The small cases of make atpg-ci, which must have run first
 # The header_parser case runs in full with every bad input that needs no TAP. The TAP case runs the pattern

@@ -303,9 +303,12 @@ def cell_model(cell):
 def black_box(cell, widths):
     name = cell.name()
     ports = []
+    clocks = []
     for group in cell.groups:
         if group.kind == "pin":
             ports.append((group.name(), group.get("direction"), None))
+            if str(group.get("clock", "")).strip('"') == "true":
+                clocks.append(group.name())
         elif group.kind == "bus":
             bus_type = group.get("bus_type")
             if bus_type not in widths:
@@ -323,14 +326,29 @@ def black_box(cell, widths):
             lines.append(f"  wire{size} {PIN_PREFIX}{port};")
             lines.append(f"  assign {PIN_PREFIX}{port} = {port};")
 
-    # Outputs are unknown in four states and a plusarg-chosen constant in two states
+    # Outputs are unknown in four states, and in two states all 0, all 1 (+macro_fill_one) or random
+    # (+macro_fill_random). The random fill is drawn again at each rising clock edge, with a nonblocking
+    # assignment, so that registers on the same edge still take the old value.
+    if not clocks:
+        raise Unsupported(f"{name}: no clock pin to redraw the random fill on")
     lines.append("`ifdef VERILATOR")
     lines.append("  reg fill = 1'b0;")
-    lines.append("  initial if ($test$plusargs(\"macro_fill_one\")) fill = 1'b1;")
+    lines.append("  reg random_fill = 1'b0;")
+    lines.append("  initial begin")
+    lines.append("    if ($test$plusargs(\"macro_fill_one\")) fill = 1'b1;")
+    lines.append("    if ($test$plusargs(\"macro_fill_random\")) random_fill = 1'b1;")
+    lines.append("  end")
     for port, direction, width in ports:
-        if direction == "output":
-            count = abs(width[0] - width[1]) + 1 if width else 1
-            lines.append(f"  assign {port} = {{{count}{{fill}}}};")
+        if direction != "output":
+            continue
+        count = abs(width[0] - width[1]) + 1 if width else 1
+        words = "{" + ", ".join(["$urandom"] * ((count + 31) // 32)) + "}"
+        lines.append(f"  reg [{count - 1}:0] random_{port};")
+        lines.append("  initial begin")
+        lines.append(f"    random_{port} = {words};")
+        lines.append(f"    forever @({' or '.join('posedge ' + clock for clock in clocks)}) random_{port} <= {words};")
+        lines.append("  end")
+        lines.append(f"  assign {port} = random_fill ? random_{port} : {{{count}{{fill}}}};")
     lines.append("`else")
     for port, direction, width in ports:
         if direction == "output":

@@ -21,6 +21,7 @@ TAG = "fault-injection"
 SCAN_DETECTED = ["DS", "DC"]
 DETECTED = SCAN_DETECTED + ["DT"]
 UNDETECTABLE = ["UT", "UU", "UB", "UR", "AM", "AT"]
+ATPG_UNTESTABLE = ["AM", "AT"]
 CLASSES = DETECTED + UNDETECTABLE + ["ND"]
 MINIMUM_PER_CLASS = 5
 
@@ -37,13 +38,16 @@ class Fault:
         self.first_tap = int(fields[6][1:]) if fields[6].startswith("t") else None
         self.target = None
         self.note = ""
-        self.verilator = None
+        self.fills = {}
         self.icarus = None
         self.stimulus = None
         self.icarus_stimulus = None
 
     def name(self):
         return f"{self.id} {self.instance}/{self.pin} stuck-at-{self.value} {self.kind}"
+
+    def detected_in(self, names):
+        return [name for name in names if name in self.fills and self.fills[name].verdict == "fail"]
 
 
 def read_faults(path):
@@ -333,6 +337,23 @@ endmodule
     log(TAG, "a forced input pin leaves the net's other loads alone, and a forced net reaches all loads (Icarus and Verilator)")
 
 
+# Two-state stand-ins for the values that four states leave unknown: the macro outputs and the power-up state
+def fill_list(random_fills, seed):
+    fills = [("0", "macro outputs 0, power-up state 0", ["+verilator+rand+reset+0"]),
+             ("1", "macro outputs 1, power-up state 1", ["+macro_fill_one", "+verilator+rand+reset+1"])]
+    for number in range(1, random_fills + 1):
+        fills.append((f"r{number}", f"macro outputs random and drawn again at each macro clock edge, random power-up "
+                                    f"state, seed {seed + number}",
+                      ["+macro_fill_random", "+verilator+rand+reset+2", f"+verilator+seed+{seed + number}"]))
+    return fills
+
+
+def fill_words(names):
+    if len(names) == 1:
+        return f"fill {names[0]}"
+    return f"fills {', '.join(names[:-1])} and {names[-1]}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Inject sampled faults of the ATPG's fault list and check its classes")
     parser.add_argument("--patterns", required=True)
@@ -345,6 +366,8 @@ def main():
     parser.add_argument("--detected", type=int, default=100, help="sample size of DS and DC faults")
     parser.add_argument("--tap-detected", type=int, default=50, help="sample size of DT faults")
     parser.add_argument("--undetectable", type=int, default=100, help="sample size of UT, UU, UB, UR, AM and AT faults")
+    parser.add_argument("--ids", help="comma-separated fault ids to inject instead of a sample")
+    parser.add_argument("--random-fills", type=int, default=1, help="random fills after the fills of 0 and 1")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--icarus", choices=("yes", "no"), default="yes", help="repeat the detected faults in Icarus")
@@ -353,6 +376,10 @@ def main():
     arguments = parser.parse_args()
     began = time.time()
     os.makedirs(arguments.out, exist_ok=True)
+    if arguments.random_fills < 0:
+        parser.error("--random-fills must not be negative")
+    fills = fill_list(arguments.random_fills, arguments.seed)
+    names = [name for name, _, _ in fills]
 
     try:
         # Read the inputs and draw the sample
@@ -360,16 +387,27 @@ def main():
         faults = read_faults(arguments.faults)
         counts = {kind: sum(1 for f in faults if f.kind == kind) for kind in CLASSES}
         log(TAG, f"{len(faults)} faults in {arguments.faults}: " + ", ".join(f"{k} {v}" for k, v in counts.items() if v))
-        generator = random.Random(arguments.seed)
-        # Draw the DT faults last, so that the scan samples stay those of a fault list without them
-        chosen = sample(faults, SCAN_DETECTED, arguments.detected, generator)
-        chosen += sample(faults, UNDETECTABLE, arguments.undetectable, generator)
-        tap_faults = [f for f in faults if f.kind == "DT"]
-        chosen += sorted(generator.sample(tap_faults, min(len(tap_faults), arguments.tap_detected)), key=lambda f: f.id)
-        log(TAG, f"sample with seed {arguments.seed}: {len(chosen)} faults, "
+        if arguments.ids:
+            wanted = [int(text) for text in arguments.ids.split(",") if text.strip()]
+            by_id = {f.id: f for f in faults}
+            missing = [number for number in wanted if number not in by_id]
+            if missing:
+                raise Failed(f"fault ids not in {arguments.faults}: {', '.join(str(n) for n in missing)}")
+            chosen = sorted({by_id[number] for number in wanted}, key=lambda f: f.id)
+            drawn = f"the {len(chosen)} faults named by --ids"
+        else:
+            generator = random.Random(arguments.seed)
+            # Draw the DT faults last, so that the scan samples stay those of a fault list without them
+            chosen = sample(faults, SCAN_DETECTED, arguments.detected, generator)
+            chosen += sample(faults, UNDETECTABLE, arguments.undetectable, generator)
+            tap_faults = [f for f in faults if f.kind == "DT"]
+            chosen += sorted(generator.sample(tap_faults, min(len(tap_faults), arguments.tap_detected)), key=lambda f: f.id)
+            if tap_faults and len(tap_faults) < arguments.tap_detected:
+                log(TAG, f"the list holds only {len(tap_faults)} DT faults, all of them are drawn")
+            drawn = f"sample with seed {arguments.seed}"
+        log(TAG, f"{drawn}: {len(chosen)} faults, "
                  + ", ".join(f"{k} {sum(1 for f in chosen if f.kind == k)}" for k in CLASSES if any(f.kind == k for f in chosen)))
-        if tap_faults and len(tap_faults) < arguments.tap_detected:
-            log(TAG, f"the list holds only {len(tap_faults)} DT faults, all of them are drawn")
+        log(TAG, f"{len(fills)} fills: " + "; ".join(f"{name}: {label}" for name, label, _ in fills))
 
         # Find each fault's site
         directions = pin_directions(arguments.liberty, arguments.macros)
@@ -427,14 +465,29 @@ def main():
         os.makedirs(folder, exist_ok=True)
         write_fault_cases(os.path.join(folder, "scan_patterns_faults.vh"), chosen)
         benches["icarus"] = simulate.build("icarus", folder, design, cells, TAG, defines=["FAULTS"], report_every=1000000)
+        settings = {name: extra for name, _, extra in fills}
 
-        # Run the good machine on every stimulus
-        for key, path in stimuli.items():
-            result = simulate.simulate(benches["verilator"], path, os.path.join(arguments.out, f"good_{key}.log"),
-                                       arguments.timeout)
-            if result.verdict != "pass":
-                raise Failed(f"the fault-free netlist fails stimulus {key}: {result.message or result.failures[:1]}, see {result.log}")
-        log(TAG, f"the fault-free netlist passes all {len(stimuli)} stimuli in Verilator")
+        # Run the good machine on every stimulus in every fill
+        def good(key, fill):
+            log_path = os.path.join(arguments.out, f"good_{key}_fill_{fill}.log")
+            return simulate.simulate(benches["verilator"], stimuli[key], log_path, arguments.timeout, None, settings[fill])
+
+        problems = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {pool.submit(good, key, fill): (key, fill) for key in stimuli for fill in names}
+            for future in concurrent.futures.as_completed(futures):
+                key, fill = futures[future]
+                result = future.result()
+                if result.verdict == "pass":
+                    continue
+                first = design.describe(result.failures[0]) if result.failures else result.message
+                problems.append(f"stimulus {key} in fill {fill}: {first}, see {result.log}")
+        if problems:
+            for line in problems:
+                log(TAG, f"the fault-free netlist fails {line}")
+            raise Failed(f"the fault-free netlist fails {len(problems)} stimulus runs in Verilator, so the patterns do not "
+                         f"hold for every value of the macro outputs and power-up state")
+        log(TAG, f"the fault-free netlist passes each of the {len(stimuli)} stimuli in Verilator in {fill_words(names)}")
         if arguments.icarus == "yes":
             key = next((k for k in sorted(stimuli) if k.startswith("chain_test_")), "chain_test")
             for key in [key] + (["tap"] if "tap" in stimuli else []):
@@ -446,34 +499,40 @@ def main():
                     raise Failed(f"the fault-free netlist fails stimulus {key} in Icarus, see {result.log}")
                 log(TAG, f"the fault-free netlist passes stimulus {key} in Icarus with the fault cases compiled in")
 
-        # Inject each fault in Verilator, and the detected ones in Icarus as well
-        def inject(fault, simulator, stimulus):
-            log_path = os.path.join(arguments.out, "runs", f"{simulator}_{fault.id}.log")
+        # Inject each fault in Verilator in every fill, and the detected ones in Icarus as well
+        def inject(fault, simulator, stimulus, fill=None):
+            suffix = f"_fill_{fill}" if fill else ""
+            log_path = os.path.join(arguments.out, "runs", f"{simulator}_{fault.id}{suffix}.log")
             return simulate.simulate(benches[simulator], stimuli[stimulus], log_path, arguments.timeout, None,
-                                     [f"+fault={fault.id}", "+stop_on_fail"])
+                                     [f"+fault={fault.id}", "+stop_on_fail"] + (settings[fill] if fill else []))
 
         os.makedirs(os.path.join(arguments.out, "runs"), exist_ok=True)
         placed = [f for f in chosen if f.target]
-        tasks = [(f, "verilator", f.stimulus) for f in placed]
+        tasks = [(f, "verilator", f.stimulus, fill) for f in placed for fill in names]
         if arguments.icarus == "yes":
-            tasks += [(f, "icarus", f.stimulus) for f in placed if f.kind in DETECTED]
+            tasks += [(f, "icarus", f.stimulus, None) for f in placed if f.kind in DETECTED]
         log(TAG, f"{len(tasks)} runs on {arguments.jobs} jobs")
         done = 0
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = {pool.submit(inject, *task): task for task in tasks}
             for future in concurrent.futures.as_completed(futures):
-                fault, simulator, _ = futures[future]
+                fault, simulator, _, fill = futures[future]
                 result = future.result()
-                setattr(fault, simulator, result)
+                if fill:
+                    fault.fills[fill] = result
+                else:
+                    fault.icarus = result
                 done += 1
                 state = {"fail": "detected", "pass": "not detected"}.get(result.verdict, f"error: {result.message}")
-                log(TAG, f"{done}/{len(tasks)} {simulator} {fault.name()}: {state} ({result.seconds:.0f} s)")
+                where = f"verilator fill {fill}" if fill else simulator
+                log(TAG, f"{done}/{len(tasks)} {where} {fault.name()}: {state} ({result.seconds:.0f} s)")
 
-        # Repeat in Icarus each fault called undetectable that Verilator detects
-        recheck = [f for f in placed if f.kind not in DETECTED and f.verilator and f.verilator.verdict == "fail"]
+        # Repeat in Icarus each fault called undetectable that some fill detects
+        recheck = [f for f in placed if f.kind not in DETECTED and f.detected_in(names)]
         for fault in recheck:
-            pattern = fault.verilator.first_mismatch
-            if pattern < 0 and fault.verilator.first_tap_mismatch > 0:
+            first = fault.fills[fault.detected_in(names)[0]]
+            pattern = first.first_mismatch
+            if pattern < 0 and first.first_tap_mismatch > 0:
                 key, content = "tap", f"the chain loads and TAP cycles of all {len(blocks)} TAP blocks, no scan pattern"
             else:
                 key = "chain_test" if pattern <= 0 else f"chain_test_{pattern}"
@@ -490,100 +549,142 @@ def main():
         log(TAG, f"FAIL {problem}")
         sys.exit(1)
 
-    # Judge every fault
+    # Judge every fault: a detection counts only where every fill fails a compare
     disagreements = []
+    dependent = []
     notes = []
     errors = []
     rows = {}
     for fault in chosen:
         row = rows.setdefault(fault.kind, {"population": counts.get(fault.kind, 0), "sampled": 0, "injected": 0,
-                                           "detected": 0, "definite": 0, "disagree": 0})
+                                           "every": 0, "some": 0, "definite": 0, "disagree": 0})
         row["sampled"] += 1
         if not fault.target:
             errors.append(f"{fault.name()}: not injected, {fault.note}")
             continue
-        runs = [r for r in (fault.verilator, fault.icarus) if r is not None]
+        runs = [fault.fills.get(name) for name in names] + ([fault.icarus] if fault.icarus else [])
+        if any(r is None for r in runs):
+            errors.append(f"{fault.name()}: a fill was not run")
+            continue
         broken = [r for r in runs if r.verdict == "error"]
         if broken:
             errors.append(f"{fault.name()}: run failed: {broken[0].message}, see {broken[0].log}")
             continue
         row["injected"] += 1
-        detected = fault.verilator.verdict == "fail"
+        caught = fault.detected_in(names)
+        missed = [name for name in names if name not in caught]
+        every = not missed
         definite = fault.icarus is not None and fault.icarus.mismatches > 0
-        row["detected"] += detected
+        row["every"] += every
+        row["some"] += bool(caught) and not every
         row["definite"] += definite
         where = ""
-        first = (fault.verilator.failures or [None])[0]
-        if first:
-            where = design.describe(first)
+        if caught:
+            first = fault.fills[caught[0]].failures
+            where = f"fill {caught[0]}: {design.describe(first[0])}" if first else f"fill {caught[0]}"
+        split = f"fails a compare in {fill_words(caught)}, not in {fill_words(missed)}" if caught and missed else ""
         if fault.kind in DETECTED:
-            if not detected:
-                seen = ""
-                if fault.icarus is not None and fault.icarus.unknowns:
-                    seen = f"; in four states {fault.icarus.unknowns} compared bits turn unknown, so it may be detected"
-                if fault.kind == "DT":
-                    disagreements.append(f"{fault.name()}: listed as detected first by TAP block t{fault.first_tap}, "
-                                         f"no compare fails on the TAP blocks in two states{seen}")
-                else:
-                    disagreements.append(f"{fault.name()}: listed as detected first by pattern {fault.first}, "
-                                         f"no compare fails on the chain test and that pattern in two states{seen}")
-            else:
+            if every:
                 # An unknown on a compared bit fails the compare too, but the tester's value depends on the silicon
                 if fault.icarus is not None and not definite:
-                    notes.append(f"{fault.name()}: detected in two states ({where}); in four states only as "
+                    notes.append(f"{fault.name()}: detected in every fill ({where}); in four states only as "
                                  f"{fault.icarus.unknowns} unknown compared bits")
                 continue
+            seen = ""
+            if fault.icarus is not None and fault.icarus.unknowns:
+                seen = f"; in four states {fault.icarus.unknowns} compared bits turn unknown"
+            if fault.kind == "DT":
+                claim = f"listed as detected first by TAP block t{fault.first_tap}, "
+                stimulus = "the TAP blocks"
+            else:
+                claim = f"listed as detected first by pattern {fault.first}, "
+                stimulus = "the chain test and that pattern"
+            if caught:
+                disagreements.append(f"{fault.name()}: {claim}but on {stimulus} it {split}, so the detection depends on "
+                                     f"the macro outputs or the power-up state ({where}){seen}")
+            else:
+                disagreements.append(f"{fault.name()}: {claim}no compare fails on {stimulus} in any fill{seen}")
         else:
-            if not detected:
+            if not caught:
                 continue
             icarus_text = ""
             if fault.icarus is not None:
                 icarus_text = (f"; Icarus: {fault.icarus.mismatches} mismatches, {fault.icarus.unknowns} unknown"
                                f"{' (first: ' + design.describe(fault.icarus.failures[0]) + ')' if fault.icarus.failures else ''}")
-            disagreements.append(f"{fault.name()}: listed as {fault.kind}, but {where}{icarus_text}")
+            if every:
+                verdict = "the ATPG's class is wrong" if fault.kind in ATPG_UNTESTABLE else "the class is wrong"
+                disagreements.append(f"{fault.name()}: listed as {fault.kind}, but fails a compare in every fill, so "
+                                     f"{verdict} ({where}){icarus_text}")
+            elif fault.kind in ATPG_UNTESTABLE:
+                dependent.append(f"{fault.name()}: fill-dependent, {split} ({where}){icarus_text}")
+                continue
+            else:
+                disagreements.append(f"{fault.name()}: listed as {fault.kind}, which no value of the macro outputs or "
+                                     f"power-up state may detect, but it {split} ({where}){icarus_text}")
         row["disagree"] += 1
 
     # Report
+    seconds = {name: sum(f.fills[name].seconds for f in chosen if name in f.fills) for name in names}
+    verilator_runs = sum(len(f.fills) for f in chosen)
+    icarus_runs = [f.icarus for f in chosen if f.icarus is not None]
     report = [f"Fault injection of {arguments.faults}", f"patterns {arguments.patterns}, netlist {arguments.netlist}",
-              f"Sample seed {arguments.seed}. Zero-delay cell models. Each fault is a stuck-at on the pin's own wire (input) or "
-              f"on the driven net (output), forced in Icarus and switched in by a multiplexer in a netlist copy in Verilator.",
+              f"{drawn[0].upper() + drawn[1:]}. Zero-delay cell models. Each fault is a stuck-at on the pin's own "
+              f"wire (input) or on the driven net (output), forced in Icarus and switched in by a multiplexer in a netlist "
+              f"copy in Verilator.",
               "A DS or DC fault runs the chain test and its first detecting pattern, a DT fault the chain loads and TAP cycles "
               "of every TAP block, and an undetectable one every pattern and every TAP block. "
-              "Verilator runs every fault; Icarus repeats the detected ones in four states.", ""]
+              "Verilator runs every fault in every fill, and a fault counts as detected only if it fails a compare in "
+              "every fill. Icarus repeats the detected ones in four states, with the macro outputs and power-up state "
+              "unknown.",
+              "Fills: " + "; ".join(f"{name}, {label}" for name, label, _ in fills) + ".", ""]
     header_lines = len(report)
     report.append(f"{'stimulus':22} {'faults':>6}  contents")
     for key in stimuli:
         users = sum(1 for f in chosen if f.stimulus == key or f.icarus_stimulus == key)
         report.append(f"{key:22} {users:6d}  {contents.get(key, '')}")
     report.append("")
-    report.append(f"{'class':6} {'in list':>8} {'sampled':>8} {'injected':>9} {'detected':>9} {'four-state mismatch':>20} {'disagree':>9}")
+    report.append(f"{'class':6} {'in list':>8} {'sampled':>8} {'injected':>9} {'every fill':>11} {'some fills':>11} "
+                  f"{'four-state mismatch':>20} {'disagree':>9}")
     for kind in CLASSES:
         if kind in rows:
             row = rows[kind]
-            report.append(f"{kind:6} {row['population']:8d} {row['sampled']:8d} {row['injected']:9d} {row['detected']:9d} "
-                          f"{row['definite'] if arguments.icarus == 'yes' else '-':>20} {row['disagree']:9d}")
+            report.append(f"{kind:6} {row['population']:8d} {row['sampled']:8d} {row['injected']:9d} {row['every']:11d} "
+                          f"{row['some']:11d} {row['definite'] if arguments.icarus == 'yes' else '-':>20} "
+                          f"{row['disagree']:9d}")
     report.append("")
     report.append(f"Disagreements: {len(disagreements)}")
     report += [f"  {line}" for line in disagreements]
+    if dependent:
+        report.append(f"ATPG-untestable faults that fail a compare in some fills only (allowed): {len(dependent)}")
+        report += [f"  {line}" for line in dependent]
     if notes:
         report.append(f"Detected faults whose four-state compare fails only on unknowns: {len(notes)}")
         report += [f"  {line}" for line in notes]
     if errors:
         report.append(f"Faults not judged: {len(errors)}")
         report += [f"  {line}" for line in errors]
-    report.append(f"Run time {time.time() - began:.0f} s")
+    report.append(f"Verilator: {verilator_runs} fault runs, " + ", ".join(f"fill {name} {seconds[name]:.0f} s" for name in names)
+                  + f"; Icarus: {len(icarus_runs)} fault runs, {sum(r.seconds for r in icarus_runs):.0f} s")
+    report.append(f"Run time {time.time() - began:.0f} s on {arguments.jobs} jobs")
     printed = len(report)
 
-    # List every fault with its stimulus, in the file only
+    # List every fault with its stimulus and verdicts, in the file only
     report.append("")
-    report.append("Each fault and its stimulus; A/B means that Verilator ran A and the Icarus repeat ran B.")
-    report.append(f"{'fault':64} {'stimulus':22} {'verilator':>12} {'icarus':>12}")
+    report.append("Each fault and its stimulus; A/B means that Verilator ran A and the Icarus repeat ran B. "
+                  "A fill column reads D for a failing compare and - for none.")
+    report.append(f"{'fault':64} {'stimulus':22} " + " ".join(f"{name:>3}" for name in names) + f" {'verdict':>12} {'icarus':>12}")
     verdicts = {"fail": "detected", "pass": "not detected"}
     for fault in chosen:
-        verilator = verdicts.get(fault.verilator.verdict, "error") if fault.verilator else "not run"
+        marks = []
+        for name in names:
+            result = fault.fills.get(name)
+            marks.append({"fail": "D", "pass": "-"}.get(result.verdict, "E") if result else "?")
+        caught = fault.detected_in(names)
+        verdict = "detected" if len(caught) == len(names) else "dependent" if caught else "not detected"
         icarus = verdicts.get(fault.icarus.verdict, "error") if fault.icarus else "not run"
         stimulus = fault.stimulus if not fault.icarus_stimulus else f"{fault.stimulus}/{fault.icarus_stimulus}"
-        report.append(f"{fault.name():64} {stimulus:22} {verilator:>12} {icarus:>12}")
+        report.append(f"{fault.name():64} {stimulus:22} " + " ".join(f"{mark:>3}" for mark in marks)
+                      + f" {verdict:>12} {icarus:>12}")
     path = os.path.join(arguments.out, "fault_injection.txt")
     with open(path, "w") as handle:
         handle.write("\n".join(report) + "\n")
@@ -592,7 +693,8 @@ def main():
     if disagreements or errors:
         log(TAG, f"FAIL {len(disagreements)} disagreements, {len(errors)} faults not judged; report {path}")
         sys.exit(1)
-    log(TAG, f"PASS {sum(r['injected'] for r in rows.values())} faults injected, no disagreement; report {path}")
+    log(TAG, f"PASS {sum(r['injected'] for r in rows.values())} faults injected in {len(fills)} fills, no disagreement; "
+             f"report {path}")
 
 
 if __name__ == "__main__":
