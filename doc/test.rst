@@ -902,7 +902,7 @@ AT, UT, UU, UB, UR, AM.
 Spare cells
 ~~~~~~~~~~~
 
-The layout will carry about 500 spare cells for metal-only changes. The ATPG finds them by their names, which
+The layout carries 792 spare cells and 352 tie cells in 88 clusters for metal-only changes (run r28). The ATPG finds them by their names, which
 are fixed:
 
 .. list-table::

@@ -145,6 +145,15 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 1,005,401 (r25, equal to r24)
 
+   * - `r27, r28 <r27_r28_spare_cells.rst>`_
+     - spare cells on release 1.2's floorplan; r27 failed on port skew and open spare supplies, r28 SIGNOFF PASS
+     - +0.168 (r28)
+     - 0.00
+     - +0.060
+     - 0
+     - 0 (routing and DRC)
+     - 1,012,196 (r28)
+
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
 `signoff run signoff/galley_frc.toml --record` (run r24), and the sign-off check `record` compares every later
 run with it.

@@ -8,14 +8,14 @@ owning processor, or a status request to the transmit side. The ASIC carries fou
 `galley_frc`, in IHP SG13G2 at 120 MHz, with 12 SRAM macros, 16 scan chains and memory BIST through an IEEE
 1149.1 TAP.
 
-![Final routed layout of run r24: four macro rows in three columns, cell rows filled](runs/r24_final.png)
+![Final routed layout of run r28: four macro rows in three columns, cell rows filled, 88 spare clusters](runs/r28_final.png)
 
-Release 1.2 is signed off. A clean checkout of 1ade358 with an empty build folder (run r25) gave SIGNOFF PASS
-from `make signoff`, and `signoff run signoff/galley_frc.toml --release` on its database gave SIGNOFF PASS. Since
-release 1.1 the memory wrappers fold their macro pins onto scan flip-flops in test mode, the capture mode times
-`scan_en`, the repair rounds split slow clock leaves and buffer macro inputs by their own antenna metal, and
-stuck-at patterns and a TAP test are generated and validated. The stuck-at test coverage is 98.41% against the
-target of 98% (`make atpg` on r25's database, run r26).
+Release 1.3 is in progress and not yet signed off as a release. Its layout adds 88 clusters of spare cells for
+metal-only ECOs (792 spares, 352 tie cells) to the frozen floorplan of release 1.2, and its stuck-at patterns are
+compacted. A clean clone of a38a3b4 with an empty build folder (run r28) gave SIGNOFF PASS from `make signoff`,
+with every own check passing. The flow inputs of main's head are those of a38a3b4. `signoff run --release`,
+`make views` and `make scan-patterns` have not yet completed on r28's database, so release 1.2 (1ade358) stays
+the signed-off release until they do.
 
 ## Targets
 
@@ -23,32 +23,34 @@ target of 98% (`make atpg` on r25's database, run r26).
 |---|---|---|---|
 | decision interval, back to back on one device | 4 cycles | 4.0 | bench `+test=workload` |
 | decision latency, last header word to decision | 12 cycles | 11 | bench `+test=workload` |
-| memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r24 |
-| setup, every mode, slow corner | 0 | +0.256 ns | r24 |
-| hold, every mode, slow and fast corners | 0 | +0.055 ns | r24 |
-| clock slew at registers | 150 ps, kept 5% under (142.5 ps) | 91.2 ps (typical corner), 123.2 ps (slow corner), clock report; cause read on r25 (runs/r26_tap_test.rst) | r24 |
-| core_clk skew at port registers | 0.5 ns | 0.30 ns (slow corner, clock report) | r24 |
+| memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r28 |
+| setup, every mode, slow corner | 0 | +0.168 ns | r28 |
+| hold, every mode, slow and fast corners | 0 | +0.060 ns | r28 |
+| clock slew at registers | 150 ps, kept 5% under (142.5 ps) | 118.7 ps (slow corner), clock report | r28 |
+| core_clk skew at port registers | 0.5 ns | 0.35 ns (slow corner, clock report) | r28 |
 | cells after scan | about 31,000 (planned 34,500 from r01) | 35,478 without buffers and ties | r24 |
-| utilization on the routed design | 53% | 53.65% | r24 |
+| utilization on the routed design | 53% | 53.78%, spares included | r28 |
 | outline | 1.5:1 at 53% | 2,774.88 x 1,849.92 um | r24 |
-| static IR drop per rail | 1.6% at the workload's power | VDD 0.73%, VSS 0.64% | r24 |
+| static IR drop per rail | 1.6% at the workload's power | VDD 0.68%, VSS 0.61% | r28 |
 | IR drop during memory BIST (estimate) | 2% at 1.25 times the power | VDD 1.58% at 1.25 times | r24 |
-| power on the workload | | 69.09 mW (typical corner) | r24 |
-| scan chains | 16, within 1% | 474 to 475 flip-flops (0.21%), 16 lockup latches | r24 |
-| scan wire a flip-flop, port wiring included | 25 um | 21.8 um | r24 |
+| power on the workload | | 69.79 mW (typical corner), of which the spares 0.53 mW | r28 |
+| scan chains | 16, within 1% | 480 to 481 flip-flops (0.21%), 88 spares among them, 16 lockup latches | r28 |
+| scan wire a flip-flop, port wiring included | 25 um | 22.6 um | r28 |
 | line and branch coverage | 90% | 97.1% and 94.6% | r24 |
-| DRC, LVS, routing, antennas | clean | clean, no antenna net | r24 |
+| DRC, LVS, routing, antennas | clean | clean | r28 |
 | stuck-at test coverage, uncollapsed pin faults | 98% | 98.41%; 96.91% on r24 before the TAP test, 95.30% on r17 before the macro fold | `make atpg` on r25's database (r26) |
 | stuck-at fault coverage | | 93.68% of 344,524 pin faults | `make atpg` on r25's database (r26) |
 | scan patterns, TAP test and test time at 20 MHz | | 5,066 and the chain test, 6 TAP blocks of 6,199 TAP cycles, 2,420,941 cycles (121.0 ms) | `make atpg` on r25's database (r26) |
 | patterns simulated on the final netlist | every pattern | 5,067 and the 6 TAP blocks in Verilator (twice, 37.7 M scan bits and 12,392 TAP bits a run), 600 and the TAP blocks in Icarus (4.5 M bits), 0 mismatches, 0 unknown | `make pattern-sim` on r25's database (r26) |
 | faults injected at pins | 100 detected, 100 undetectable or untestable | 257 injected: all 150 detected ones (50 of them by the TAP test) fail a compare; one of the 107 others, an AM fault, fails in Verilator with the macro outputs at 0 (see Open) | `make fault-injection` on r25's database (r26) |
 | scan_en to SCE pins in capture | 0 | setup +22.5 ns, hold +5.1 ns, 7,762 SCE pins | `make scan-enable` on r24 |
-| slew and capacitance limits | Liberty's | no pin over | r24 |
+| slew and capacitance limits | Liberty's | no pin over | r28 |
+| spare cells, every logic cell within reach of a whole cluster | 200 um | 88 clusters, 792 spares unused, 189.6 um at most | r28, `check-final` |
 
-Each figure of r24 comes from its `make signoff` and its `--record` run, both from an empty build folder, recorded
-in runs/r23_r25_macro_observation.rst. The stuck-at figures of r26 come from `make scan-patterns` on r25's final
-database, recorded in runs/r26_tap_test.rst.
+Each figure of r28 comes from its `make signoff` from an empty build folder, recorded in
+runs/r27_r28_spare_cells.rst. The stuck-at figures are still those of release 1.2's database (r26, 5,066
+patterns). `make atpg` with the compaction on r27's netlist, which carries the spares, gave 1,768 patterns,
+43.09 ms a part and 98.40% test coverage; it has not yet run on r28's netlist.
 
 ## RTL freeze
 
@@ -71,7 +73,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,coverage,mutants`, the bound checks, the flow through global placement with its checks (`make ci-flow`), the bad cases of those checks, the four-state simulation, `signoff run --early` on the placed database, the floorplan check, the macro fold bench (`make macro-fold`), and the ATPG, TAP test, pattern simulation and fault injection on two small cases, one of them with the TAP (`make atpg-ci`, `make patsim-ci`) |
 | `make place` | synthesis, floorplan, power grid, placement, placed timing reports and the picture, in `build/flow/galley_frc` |
 | `make final` | the flow on to scan, clock tree, global and detailed routing, repair on the routed database in up to three rounds, the final database, netlist, SPEF (nominal, and copies scaled for the slow and fast corners) and GDS |
-| `make signoff` | `make final`, the project's own checks (`check-scan`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`, `scan-enable`) and every sign-off check, into `build/signoff/full`; 1 h 38 min from an empty build folder with `THREADS=8` (runs r18 and r25) |
+| `make signoff` | `make final`, the project's own checks (`check-scan`, `check-final`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`, `scan-enable`) and every sign-off check, into `build/signoff/full`; 2 h 17 min from an empty build folder with `THREADS=8` beside other jobs (run r28) |
 | `make views` | the hand-off views from the final database into `build/views`: GDS, LEF, Liberty for three corners, netlists, SPEF, the SDC of each mode, the scan definition, the stuck-at patterns with their ATPG report, and the BIST SVF, and their read-back check |
 | `make atpg` | stuck-at ATPG and the TAP test on the final netlist into `build/atpg`: patterns, fault list and coverage report; 18 min with `ATPG_JOBS=5` (r26) |
 | `make scan-patterns` | `make atpg`, then `make pattern-sim` (every pattern and TAP block in Verilator, 600 patterns and the TAP blocks in Icarus, 40 min with `PATSIM_JOBS=10`) and `make fault-injection` (54 min with `PATSIM_JOBS=10`); 1 h 51 min in all on r25's database (r26) |
@@ -100,7 +102,7 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 
 | Target | Script | Checks |
 |---|---|---|
-| `check-scan`, `check-floorplan` | `scripts/check_floorplan.tcl` | macro rows, orientation, pin sides, keep-outs, routing layers, planned utilization, chains, lockup latches, scan wire |
+| `check-scan`, `check-floorplan`, `check-final` | `scripts/check_floorplan.tcl`, `scripts/check_spares.tcl` | macro rows, orientation, pin sides, keep-outs, routing layers, planned utilization, chains, lockup latches, scan wire, and the spares: count by kind against the plan, unused, flip-flops on the chains, every logic cell within 200 um of a whole cluster |
 | `four-state`, `four-state-final` | `scripts/four_state.sh` | no control output unknown in reset or after it (Icarus) |
 | `scan-shift` | `scripts/scan_shift.sh` | every chain shifts at its reported length (Icarus) |
 | `bist-netlist` | `scripts/bist_netlist.sh` | March C- on all 12 macros through the TAP only, and planted faults reported (Icarus) |
@@ -118,28 +120,20 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 
 ## Open
 
-signoff/pending is empty. The stuck-at test coverage meets its target since the TAP test (run r26): 98.41%
-against 98%. What still counts against it is listed in doc/test.rst, Coverage: the macro shadow (5,108 faults,
-1.6 points) and 99 TAP faults that the TAP test misses.
-
-`make fault-injection` on r25's database (run r26) fails on one of its 257 faults, as it did on r24.
-`_45770_/A` stuck at 0 (class AM) is the `test_mode` side of a single-port read data multiplexer, so the fault
-passes the macro's output to the register. Verilator holds the macro outputs at 0 and sees a mismatch, where the
-ATPG and Icarus have X. The class allows a detection with known macro outputs, and the check does not. The
-injection also runs the TAP-detected faults that rest on the split on power-up values with the power-up state at
-0 only, and Icarus sees them only as unknowns.
+signoff/pending is empty. Release 1.3 still needs, on r28's database: `signoff run --release`, `make views`
+(which now writes the spare cell list) and `make scan-patterns` with the compacted patterns and the fault
+injection in three fills. The full `make fault-injection` has not been run in three fills on any database
+(doc/test.rst, Validation). The spare count is 792, not the usual 1.5% of about 530, because a lattice that
+keeps every logic cell within 200 um of a whole cluster needs 88 clusters here (doc/plan.rst, Spare cells).
 
 The ATPG tool's own undetectability proofs were wrong for 2,391 faults on this design, so only faults that
 `quaigh equiv` proves are counted as redundant. 621 of the TAP test's detections rest on a split on the power-up
 value of a stopped flip-flop (doc/test.rst, TAP test), and the TAP test does not grade the start request that the
 core receives. The kit's extra DRC rules and density were not run: the sign-off configuration sets
 `extra_rules = false`, since they take over an hour on a core of this size. The stricter antenna deck is not part
-of `make signoff` (r24: two places over 200, none over 220, by `make strict-antenna`), and the repair rounds do
-not stop on an antenna net that they leave, which sign-off's antenna check finds. The clock slew at registers
-rose from 110.4 ps (r22) to 123.2 ps (r24) at the slow corner; the cause, read on r25's databases, is a long
-leaf of the clock tree's clustering, not a repair (runs/r26_tap_test.rst). Known weaknesses are listed in
-doc/plan.rst, Verification, in doc/test.rst, What is not covered, and the flow's in the run records
-(runs/r23_r25_macro_observation.rst and runs/r26_tap_test.rst for the last runs).
+of `make signoff`, and the repair rounds do not stop on an antenna net that they leave. Known weaknesses are
+listed in doc/plan.rst, Verification, in doc/test.rst, What is not covered, and the flow's in the run records
+(runs/r27_r28_spare_cells.rst for the last runs).
 
 ## Release
 
@@ -148,6 +142,7 @@ beside the commits in the repository where they were made.
 
 | Release | Commit | Sign-off run | Clean-checkout `make signoff` | Verdict |
 |---|---|---|---|---|
+| 1.3 (in progress) | not yet named; flow of a38a3b4 | r28, on a38a3b4 | r28, on a38a3b4 | r28: SIGNOFF PASS from `make signoff`; `--release`, views and patterns not yet run |
 | 1.2 | 1ade358 (flow of c7d43c5) | r24, on c7d43c5, `signoff run --record` | r25, on 1ade358, then `--release` on its database | r25: SIGNOFF PASS from `make signoff` and from `--release`; r24: 28 passed, and record failed only on its own pending row, which 1ade358 removes |
 | 1.1 | 757ac95 (flow of 6445fca), tag `v1.1` | r17, `signoff run --record` | r18, on 6445fca | SIGNOFF PASS in both |
 | 1.0 | 20957b8, tag `v1.0` | r09 | r09, on 20957b8 | not signed off: antenna, slack and electrical rows were open |
