@@ -91,22 +91,26 @@ module jtag_tap
     end
   end
 
-  // Capture, shift and update the instruction
+  // Capture and shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // Make the instruction current on the falling edge of tck in Update-IR, and IDCODE on the falling edge in
+  // Test-Logic-Reset, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        instruction_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      end
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -136,8 +140,9 @@ module jtag_tap
   assign start_pending = start_request || acknowledge_sync;
   assign done_visible = done_sync && !start_pending;
 
-  // Hold the start until acknowledged
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Take the start on the falling edge of tck in Update-DR, where IEEE 1149.1 updates a data register, so that
+  // a start needs no later edge of tck. Hold it until acknowledged.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_request <= 1'b0;
     end else if (acknowledge_sync) begin

@@ -48,7 +48,6 @@ module ring_bridge (
   logic ready_sync;
   logic answered;
   logic capture;
-  logic refuse;
   logic respond;
   logic capture_clk;
   logic respond_clk;
@@ -132,10 +131,12 @@ module ring_bridge (
     end
   end
 
-  // Refuse a request that is already up when the core leaves reset, as a core reset cut it.
+  // Leave unanswered a request that is already up when the core leaves reset, as a core reset cut it: core_ready
+  // stays low until the request falls, and the ring side answers status 3 itself on seeing it low. The response
+  // registers load only at the end of a taken access, so that they hold still while the ring side can still
+  // see an acknowledge raised before the reset.
   assign capture = (core_state == CORE_IDLE) && request_sync && core_ready;
-  assign refuse = (core_state == CORE_IDLE) && request_sync && !core_ready && settle[1];
-  assign respond = refuse || ((core_state == CORE_BUSY) && reg_done);
+  assign respond = (core_state == CORE_BUSY) && reg_done;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -149,9 +150,6 @@ module ring_bridge (
         CORE_IDLE: begin
           if (capture) begin
             core_state <= CORE_BUSY;
-          end else if (refuse) begin
-            core_state <= CORE_ACKNOWLEDGE;
-            acknowledge <= 1'b1;
           end else if (settle[1] && !request_sync) begin
             core_ready <= 1'b1;
           end
@@ -204,13 +202,8 @@ module ring_bridge (
   );
 
   always_ff @(posedge respond_clk) begin
-    if (refuse) begin
-      response_status <= STATUS_CORE_UNAVAILABLE;
-      response_rdata <= '0;
-    end else begin
-      response_status <= reg_status;
-      response_rdata <= reg_rdata;
-    end
+    response_status <= reg_status;
+    response_rdata <= reg_rdata;
   end
 
 endmodule
