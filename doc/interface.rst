@@ -163,7 +163,8 @@ Receive stream
 A word is present when `rx_valid` is high. The port logic delivers one word per cycle at most, checks and
 strips the CRC, and never stalls. `rx_sof` marks the first word of a frame and `rx_eof` the last. A frame of
 one word has both. `rx_be` is 0xFF on every word but the last. The block stores the last word's byte enables
-with the frame and treats every other word as full. Cycles with `rx_valid` low may fall anywhere, also within
+with the frame and treats every other word as full. The header fields are read from whole words, whatever the last
+word's byte enables. Cycles with `rx_valid` low may fall anywhere, also within
 a frame. Words outside a frame (no `rx_sof` seen) are ignored. An `rx_sof` inside an open frame ends the open
 frame as a cut frame (see below) and starts a new one.
 
@@ -245,11 +246,13 @@ The block reads these fields:
 Frame admission
 ---------------
 
-A frame is admitted at its first word only if the frame buffer has at least 267 free words of its 1,024, one
-of the 16 frame slots is free, and the block is admitting (not in reset, table sweep or memory BIST). A frame
-that is not admitted is dropped whole, before any unit sees it, and counted (register 0x0042 when the block is not
-admitting, else 0x0041 when the buffer or the slots are full). A dropped frame is never counted as cut. A dropped frame never changes any table. A slot
-is held from the frame's first word until steering has sent or skipped its last word.
+A frame is admitted at its first word only if the frame buffer has at least 267 free words of its 1,024, one of the
+16 frame slots is free, and the block is admitting (not in reset, table sweep or memory BIST). A frame that is not
+admitted is dropped whole, before any unit sees it, and counted (register 0x0042 when the block is not admitting,
+else 0x0041 when the buffer or the slots are full). A dropped frame is never counted as cut. A dropped frame never
+changes any table. A slot and the frame's buffer words are held from its first word until steering has sent or
+skipped its last word. For a sent frame they are free again on the edge that raises its `fab_eof`, so a frame whose
+`rx_sof` arrives one cycle earlier can take them.
 
 A frame longer than 267 words is cut at 267. Its 267th word becomes its last word, that word's byte
 enables become 0x00 as the bad mark, the rest of the frame is discarded, and the frame is counted (0x0043).
@@ -303,8 +306,9 @@ frame and is decided from its logical path, its exchange and its device, in this
 A frame opens an exchange when F_CTL bit 21 is set, SEQ_CNT is 0 and RX_ID is 0xFFFF. Other frames with RX_ID
 0xFFFF belong to an exchange's first sequence. An accepted opening frame that gets an opening-table entry takes
 over the entry that its (L, OX_ID) already has. The older exchange stays open and is reached by its RX_ID. An
-opening frame that gets no entry leaves the opening table unchanged. A takeover also needs a free entry, so an
-opener that needs an entry while the table is full is busy (code 0x03).
+opening frame that gets no entry leaves the opening table unchanged. An opening frame that closes its exchange gets
+no entry, but with F_CTL bit 19 clear it is still busy with code 0x03 while the table is full. A takeover also
+needs a free entry, so an opener that needs an entry while the table is full is busy (code 0x03).
 
 Accepted and reconnected frames are forwarded on the fabric link, with the exchange index written into RX_ID
 (bits 47:32 of word 2, the index zero-extended to 16 bits). Busy, out-of-order and path-miss frames are not
@@ -343,11 +347,13 @@ Only accepted and reconnected FICON frames, ring operations and exchange time-ou
      -
      - masked change, see Registers
 
-A decrement that leaves the count at zero releases the device: its whole state word becomes 0. This holds
-also when the count was already zero (a state that only a ring write can make). A closing IU on a free device
-leaves it free. An accept on a free device starts from a zero state word, so waiting is clear. An opening frame whose F_CTL bit 19 is
-clear gets an opening-table entry (L, OX_ID, X), which is freed when an accepted or reconnected frame of that
-exchange has F_CTL bit 19 set, or when the exchange is freed. Freeing an exchange also frees its opening-table entry.
+A decrement that leaves the count at zero releases the device: its whole state word becomes 0. This holds also when
+the count was already zero (a state that only a ring write can make). A device that is not allegiant counts no open
+exchanges, whatever its count field holds. A closing IU on a free device leaves it free. An accept on a free device
+starts from a zero state word, so waiting is clear. An opening frame whose F_CTL bit 19 and chain flags bit 0 are
+both clear gets an opening-table entry (L, OX_ID, X), which is freed when an accepted or reconnected frame of that
+exchange has F_CTL bit 19 set, or when the exchange is freed. Freeing an exchange also frees its opening-table
+entry.
 
 Exchange ages
 -------------
@@ -355,9 +361,13 @@ Exchange ages
 Each open exchange has an age of 0 to 2. An accepted or reconnected frame of the exchange sets it to 0. Every
 `AGE_PERIOD` core cycles (register 0x0002, 0 stops ageing) every open exchange ages by one, and one that
 reaches 2 is timed out: it is freed, its device count falls by one as above, and the time-out is counted
-(0x004A). A time-out takes effect only if the exchange's age is still 2 when its decide slot comes. A time-out
-therefore comes between one and two periods after the exchange's last frame, plus about 12 cycles for each
-exchange that times out at the same time, and more while frames take the decide slots.
+(0x004A). A new `AGE_PERIOD` applies from its write, so the next tick comes at most one new period
+later. A time-out takes effect only if the exchange's age is still 2 when its decide slot comes. A time-out
+therefore comes between one and two periods after the exchange's last frame, plus at most 14 cycles for each
+exchange that times out at the same tick, itself included, also with frames at the full rate. This bound holds
+while `AGE_PERIOD` is more than 14 cycles for each exchange that times out at one tick, which 7,200 cycles cover
+for all 512. With a shorter period, exchanges of lower index that time out at the next tick are taken first,
+because time-outs are taken lowest index first, so opening frames can then delay a time-out further.
 
 Device index and exchange counts
 --------------------------------
@@ -516,14 +526,15 @@ response. The words of a response leave on consecutive cycles.
    * - 2
      - no such register, or a write to a read-only register
    * - 3
-     - core not available: the core is in reset, or a core reset interrupted the operation
+     - core not available: the core is in reset or has just left it, or a core reset interrupted the operation
    * - 4
      - unknown operation
 
-Every register operation crosses to `core_clk` and waits there while the table sweep or memory BIST runs, except
-reads of ID and STATUS, which are answered at once. Write-only registers read 0.
-A ring operation on a table is serialized with frame decisions: it takes effect wholly before or wholly after
-each decision.
+While neither the table sweep nor memory BIST runs, an operation is answered within 32 `ring_clk` cycles of its
+last word. Every register operation crosses to `core_clk` and waits there while the table sweep or memory BIST
+runs, except reads of ID and STATUS, which are answered at once, or with status 3 while the core is in reset.
+Write-only registers read 0. A ring operation on a table is serialized with frame decisions: it takes effect wholly
+before or wholly after each decision.
 
 Registers
 ---------
@@ -604,9 +615,10 @@ Registers are 32 bits wide and reset to 0 by the core reset. Unused bits read 0.
      - see below
 
 A path load uses the key in PATH_SOURCE and PATH_IMAGE and the data in PATH_DATA. It overwrites the way that
-already holds the key, else fills way 0 if it is empty, else way 1 if it is empty. A load into a set whose two
-ways hold other keys is refused. A delete of a key that is not in the table is refused. A look up is never
-refused. PATH_RESULT gives the outcome of the last path command.
+already holds the key, else fills way 0 if it is empty, else way 1 if it is empty. A load into a set whose two ways
+hold other keys is refused. A delete of a key that is not in the table is refused. A delete reports the key that it
+removed as found, with its logical path number. A look up is never refused. PATH_RESULT gives the outcome of the
+last path command.
 
 A device operation reads the device state, and if DEVICE_CONDITION bit 31 is clear, or the device is allegiant
 to the logical path in bits 8:0, writes (state & ~DEVICE_MASK) | (DEVICE_VALUE & DEVICE_MASK) with the reserved
@@ -672,7 +684,8 @@ least significant bit first.
      - 32 bits, 0x10F3C001 (manufacturer code 0 until the chip assigns one)
    * - MBIST_CTRL
      - 0b1000
-     - 2 bits. Captures bit 0 running and bit 1 done. A 1 shifted into bit 0 starts a run at Update-DR. After a
+     - 2 bits. Captures bit 0 running and bit 1 done. A 1 shifted into bit 0 starts a run on the
+       falling edge of `tck` in Update-DR. After a
        start, done reads 0, and running can read 0 for a few `tck` cycles until the core has taken the start.
    * - MBIST_STATUS
      - 0b1001
@@ -686,13 +699,13 @@ The macros are numbered 0 PT0, 1 PT1, 2 to 5 DT0 to DT3, 6 CT0, 7 CT1, 8 to 11 F
 macro's address has 8 bits, and its bit 8 reads 0.
 
 A run starts only at a frame boundary. Admission stops, a frame still arriving is received to its end, every
-admitted frame is decided, and ring operations wait. Then the frame buffer is discarded without waiting for
-credit: `fab_ready` falls, and frames not yet sent are lost, even if accepted. Status requests of frames decided
-before the discard are sent. The macros then run March C- (10
-operations per word) in two groups of six: macros 0, 2, 3, 6, 8 and 9 first, then 1, 4, 5, 7, 10 and 11. Done
-is set at the end of March C-. The block then sweeps its tables as after a reset and admits frames again.
-Every table is empty after a run, so the processors must reload the path table. A run takes about 10,300
-`core_clk` cycles. A start while a run is going on, or while the core is in reset, is ignored.
+admitted frame is decided, and ring operations wait. Then the frame buffer is discarded without waiting for credit:
+`fab_ready` falls, and frames not yet sent are lost, even if accepted. Status requests of frames decided before the
+discard are sent. The macros then run March C- (10 operations per word) in two groups of six: macros 0, 2, 3, 6, 8
+and 9 first, then 1, 4, 5, 7, 10 and 11. Done is set at the end of March C-. The block then sweeps its tables as
+after a reset and admits frames again. Every table is empty after a run, so the processors must reload the path
+table. A run takes about 10,300 `core_clk` cycles. A start while a run is going on, or while the core is in reset,
+is ignored. A start during the table sweep is taken, and the run follows the sweep.
 
 While done is low, MBIST_STATUS captures all zero. A core reset stops a run in progress and clears done, but the
 collars keep the last run's results (the failed flag and first failing address of each macro) until the next
@@ -723,13 +736,15 @@ Each reset is asserted asynchronously and released through a synchronizer, excep
      - Every core register, counter, credit and frame slot is cleared, `fab_valid`, `fab_ready` and `st_valid`
        are low, and received words are ignored without counting, also up to three cycles after `core_rst_n`
        rises, while the synchronizer releases. A ring operation in progress is answered with
-       status 3, and requests that arrive while the core is in reset are answered with status 3. After the
+       status 3, and requests that arrive while the core is in reset are answered with status 3. A request whose
+       last word arrives up to four `ring_clk` cycles after `core_rst_n` rises can also be answered with status
+       3. After the
        release the table sweep runs. A memory BIST run in progress is stopped and done is cleared, and the
        collars keep the last run's results until the next start.
    * - `ring_rst_n`
-     - The ring node clears, `ring_out_valid` is low, and ring words are ignored. The node takes no request
-       while it is in reset, so the request held for an operation that has already reached the core does not
-       change. That operation is completed in the core, and its response is lost. A packet whose first word
+     - The ring node clears, `ring_out_valid` is low, and ring words are ignored. An operation that has already
+       reached the core is completed there, and its response is lost. After the release the node holds no
+       request, and the core answers the next one once that operation has completed. A packet whose first word
        arrives while `ring_rst_n` is low, or on the first or second rising edge of `ring_clk` after
        `ring_rst_n` rises, is ignored to its end, and is neither taken nor forwarded. A packet whose first
        word arrives on the third edge or later is handled normally. Frame traffic goes on.

@@ -105,9 +105,9 @@ capture registers at the pins, and no macro is clocked later than its capture re
 leaves 2.3 ns. Hold at the macro inputs is about 1 ns at the slow corner, so about 1,000 input pins need a delay
 cell next to the pin edge, which the size and area budgets include.
 
-`EXCHANGES` in `galley_pkg` sets the number of open exchanges (512 as planned, 256 to 1,024 allowed). It moves
-the allocation bitmap, the ages and their encoders, about three flip-flops an exchange. At 1,024 the chain table
-needs four macros, and that value is taken only once a 14-macro floorplan has been placed at 53%.
+`EXCHANGES` in `galley_pkg` sets the number of open exchanges (512 as planned, or 256). Above 512 the chain
+table needs four macros, which `chain_tracker` does not drive. The value moves the allocation bitmap, the ages and
+their encoders, about three flip-flops an exchange.
 
 Clocks, resets and modes
 ------------------------
