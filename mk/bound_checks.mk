@@ -6,7 +6,7 @@ BOUND_BUILD ?= build/bound
 BOUND_JOBS ?= 2
 BOUND_SECONDS ?= 60
 BOUND_CASES := $(sort $(wildcard tests/cases/bound_checks_*.sed))
-BOUND_RUNS := test=ring_reset_packets test=core_reset test=bist
+BOUND_RUNS := test=ring_reset_packets test=ring_reset test=core_reset test=bist test=tap_stopped_tck
 
 # Bench sources, as the sign-off bench takes them, plus the bound checks
 BOUND_TOP := $(shell jq -r '.bench.top' $(DESIGN_JSON))

@@ -148,9 +148,16 @@ module galley_frc_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
+  // Hold tck low from its next falling edge while tck_stop is set, keeping the phase for the restart
+  bit tck_stop = 1'b0;
+
   initial begin
     #7;
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      if (tck || !tck_stop)
+        tck = ~tck;
+    end
   end
 
   always @(posedge ring_clk)

@@ -23,6 +23,7 @@
 
   // Core reset and memory BIST as the bench arranged them
   bit reset_acted = 1'b0;
+  bit core_reset_pulse = 1'b0;
   longint core_release_cycle = -1;
   bit bist_requested = 1'b0;
   int bist_sweeps_pending = 0;
@@ -50,11 +51,19 @@
     $display("fabric: dropped a partial frame of %0d words at cycle %0d", fabric_frame.words.size(), cycle);
   endfunction
 
+  // Note every fall of core_rst_n. A pulse shorter than a core_clk cycle can fall between two edges, and the block
+  // still resets at once, because the reset is asserted asynchronously.
+  always @(negedge core_rst_n)
+    core_reset_pulse = 1'b1;
+
   function automatic void fabric_edge();
     bit grant;
+    bit in_reset = !core_rst_n || core_reset_pulse;
 
-    // Outputs held low in reset
-    if (!core_rst_n) begin
+    // Outputs held low in reset. Check them at the first edge after a pulse as well, because the synchronized
+    // reset is still asserted there.
+    core_reset_pulse = 1'b0;
+    if (in_reset) begin
       reset_acted = 1'b1;
       if (fab_valid !== 1'b0 || fab_ready !== 1'b0 || st_valid !== 1'b0)
         mismatch($sformatf("fab_valid %b fab_ready %b st_valid %b in core reset", fab_valid, fab_ready, st_valid));
@@ -69,9 +78,9 @@
     // fab_ready edges
     if (fab_ready_before && !fab_ready) begin
       drop_partial_frame();
-      if (core_rst_n && !bist_requested)
+      if (!in_reset && !bist_requested)
         mismatch("fab_ready fell without a core reset or a memory BIST start");
-      if (core_rst_n && bist_requested)
+      if (!in_reset && bist_requested)
         discard_seen();
     end
     if (!fab_ready_before && fab_ready) begin

@@ -548,6 +548,106 @@
     fault_armed = 1'b0;
   endtask
 
+  // Core reset just after a ring read is acknowledged
+
+  localparam bit [15:0] REG_DROP_IDLE = REG_COUNTER_FIRST + 16'(CNT_DROP_IDLE);
+
+  // Drop three frames in the sweep to give the counter a value other than 0
+  task automatic drop_in_sweep();
+    wait_cycles(20);
+    for (int frame = 0; frame < 3; frame++) begin
+      if (fab_ready !== 1'b0)
+        mismatch("bench: a frame meant for the sweep started after it");
+      send_command(opener(make_path(24'h123456, 8'd9, 8'd9, 8'h0, 6'd0, 3'd0), 8'(8'h40 + frame), next_ox++, 1'b1),
+                   DROP_IDLE);
+    end
+  endtask
+
+  // Read the counter while core_rst_n falls delay ns after the bridge's acknowledge rises, for width ns
+  task automatic read_with_core_reset(input real delay, input real width, output bit [2:0] status,
+                                      output bit [31:0] data, output bit between_edges);
+    fork
+      ring_access(1'b0, REG_DROP_IDLE, 32'h0, status, data, 1'b0);
+      begin
+        realtime request_edge;
+        longint fall_cycle;
+
+        // Find the acknowledge from the pins. The request rises on the third ring_clk edge after the header, and
+        // the acknowledge on the sixth core_clk edge after that: two synchronizer stages, the capture, two edges
+        // in the register block, then the acknowledge itself.
+        wait (ring_in_valid === 1'b1);
+        request_edge = $realtime - DRIVE_SKEW_NS + 3 * RING_PERIOD_NS;
+        #(request_edge - $realtime);
+        repeat (6) @(posedge core_clk);
+
+        // Pulse the reset
+        #(delay);
+        core_rst_n = 1'b0;
+        core_reset_seen();
+        fall_cycle = cycle;
+        #(width);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle + 1;
+        between_edges = cycle == fall_cycle;
+      end
+    join
+  endtask
+
+  // Step the reset by 3.7 ns to walk it across the core_clk phase, so that many 4 ns and 6.5 ns pulses fall between
+  // two edges. At the 8.334 ns period the bench applies, no edge of core_rst_n then comes within 0.13 ns of a rising
+  // core_clk edge, which keeps the fabric monitor clear of a same-time race.
+  localparam real RESPONSE_RESET_STEP_NS = 3.7;
+  localparam int RESPONSE_RESET_STEPS = 33;
+
+  task automatic test_core_reset_response();
+    real widths[6] = '{4.0, 6.5, 11.0, 23.0, 37.0, 50.0};
+    bit [31:0] count;
+    bit [2:0] status;
+    bit [31:0] data;
+    int whole;
+    int refused;
+    int between_edges;
+
+    $display("core_reset_response: counter reads with core_rst_n pulsed after the bridge's acknowledge");
+    core_reset_begin();
+    core_reset_end();
+    foreach (widths[index]) begin
+      real width = widths[index];
+      whole = 0;
+      refused = 0;
+      between_edges = 0;
+      for (int step = 0; step < RESPONSE_RESET_STEPS; step++) begin
+        real delay = 0.5 + RESPONSE_RESET_STEP_NS * step;
+        bit pulse_between_edges;
+
+        drop_in_sweep();
+        wait_ready();
+        reg_read(REG_DROP_IDLE, count);
+        read_with_core_reset(delay, width, status, data, pulse_between_edges);
+
+        // Accept the response whole or status 3 with data 0
+        if (status == RING_DONE && data == count)
+          whole++;
+        else if (status == RING_CORE_DOWN && data == 0)
+          refused++;
+        else
+          mismatch($sformatf("counter read over a %0.1f ns core reset %0.1f ns after the acknowledge: %s, %s",
+                             width, delay, $sformatf("status %0d data 0x%08h", status, data),
+                             $sformatf("expected status 0 data 0x%08h or status 3 data 0", count)));
+        if (pulse_between_edges)
+          between_edges++;
+      end
+      $display("core_reset_response: %0d resets of %0.1f ns, 0.5 to %0.1f ns after the acknowledge: %0d %s",
+               RESPONSE_RESET_STEPS, width, 0.5 + RESPONSE_RESET_STEP_NS * (RESPONSE_RESET_STEPS - 1), whole,
+               $sformatf("answered whole, %0d with status 3, %0d between core_clk edges", refused, between_edges));
+    end
+
+    // Leave the block running
+    drop_in_sweep();
+    wait_ready();
+    reg_read(REG_DROP_IDLE, count);
+  endtask
+
   // Run 4: ring reset alone
 
   task automatic ring_reset_pulse(int ring_cycles);
@@ -864,6 +964,62 @@
     join_none
     wait_cycles(400);
     stop_traffic();
+    read_counters();
+  endtask
+
+  // Memory BIST started with tck stopped in Update-DR
+
+  // Allow for the two-stage start synchronizer and the discard, which take 7 core cycles in an idle block
+  localparam int STOPPED_TCK_START_LIMIT = 40;
+
+  task automatic test_tap_stopped_tck();
+    bit unused;
+    int waited = 0;
+
+    // Reset the TAP and go to Run-Test/Idle
+    @(negedge tck);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_instruction(IR_MBIST_CTRL);
+
+    // Shift a start into MBIST_CTRL and enter Update-DR
+    bist_requested = 1'b1;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_move(1'b1);
+
+    // Stop tck low after its falling edge in Update-DR
+    @(negedge tck);
+    tck_stop = 1'b1;
+    $display("tap_stopped_tck: tck stopped in Update-DR at core cycle %0d", cycle);
+
+    // Check that the run starts with tck stopped
+    while (fab_ready !== 1'b0 && waited < STOPPED_TCK_START_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fab_ready !== 1'b0)
+      mismatch($sformatf("fab_ready still high %0d core cycles after the falling edge of tck in Update-DR",
+                         STOPPED_TCK_START_LIMIT));
+    else
+      $display("tap_stopped_tck: fab_ready fell %0d core cycles after the falling edge", waited);
+    expect_status_register(32'h2, "with tck stopped");
+    if (tck !== 1'b0)
+      mismatch("tck ran while it was stopped");
+
+    // Restart tck and let the run finish
+    tck_stop = 1'b0;
+    $display("tap_stopped_tck: tck restarted at core cycle %0d", cycle);
+    bist_wait_done();
+    bist_check_status();
+    wait_ready(4000);
     read_counters();
   endtask
 
@@ -1570,15 +1726,19 @@
 
   `GALLEY_RUN("workload", test_workload())
   `GALLEY_RUN("bist", test_bist())
-  `GALLEY_RUN("core_reset", test_core_reset())
+  `GALLEY_RUN("core_reset", test_core_reset(); test_core_reset_response())
   `GALLEY_RUN("ring_reset", test_ring_reset())
-  `GALLEY_RUN("tap_reset", test_tap_reset())
+  `GALLEY_RUN("tap_reset", test_tap_reset(); test_tap_stopped_tck())
   `GALLEY_RUN("random", test_random())
   `GALLEY_RUN("ring_tables", test_ring_tables())
   `GALLEY_RUN("exchanges", test_exchanges())
   `GALLEY_RUN("frames", test_frames())
   `GALLEY_RUN("bist_entry", test_bist_entry())
   `GALLEY_RUN("ring_reset_packets", test_ring_reset_packets())
+
+  // Parts of runs 3 and 5 on their own, for the bound checks
+  `GALLEY_RUN("core_reset_response", test_core_reset_response())
+  `GALLEY_RUN("tap_stopped_tck", test_tap_stopped_tck())
 
   initial begin
     string missing;
@@ -1587,7 +1747,8 @@
     generator = new(seed);
     $display("bench: test %s seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "bist", "core_reset", "ring_reset", "tap_reset", "random", "ring_tables",
-                            "exchanges", "frames", "bist_entry", "ring_reset_packets"}))
+                            "exchanges", "frames", "bist_entry", "ring_reset_packets", "tap_stopped_tck",
+                            "core_reset_response"}))
       finish_bench($sformatf("unknown test %s", test_name));
     start_up();
     test_go = 1'b1;
