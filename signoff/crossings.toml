@@ -21,7 +21,7 @@ reason = "test-mode reset bypass: test_mode at 1 passes the raw reset around res
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "direct TAP reset without a synchronizer, as GALLEY-FRC interface, Test access port and memory BIST, requires, so that the TAPs of the chain leave Test-Logic-Reset on the same tck edge. tms is held high at the release, so the state, instruction and start flip-flops load their reset values again at the next edge, and tdo can change only while tdo_en is low."
+reason = "direct TAP reset without a synchronizer, as GALLEY-FRC interface, Test access port and memory BIST, requires, so that the TAPs of the chain leave Test-Logic-Reset on the same tck edge. tms is held high at the release, so the state flip-flops load their reset values again at the next rising edge and the instruction at the next falling edge, the start stays low outside Update-DR, and tdo can change only while tdo_en is low."
 
 # Ring bridge handshake
 [[crossing]]
@@ -38,13 +38,13 @@ reason = "handshake acknowledge, held until the request falls, and the core's re
 scheme = "qualified"
 from = ["u_ring.operation", "u_ring.address", "u_ring.wdata_high", "u_ring.wdata_low"]
 to = ["u_ring.u_bridge.reg_write", "u_ring.u_bridge.reg_address", "u_ring.u_bridge.reg_wdata"]
-reason = "handshake with held data: the ring node loads the operation and data of a taken packet before the request rises and takes no other packet until the acknowledge has returned, and the core clocks them through u_capture_gate only on the synchronized request"
+reason = "handshake with held data: the ring node loads the operation and data of a taken packet before the request rises and takes no other packet until the acknowledge has returned, and the core clocks them through u_capture_gate only on the synchronized request. The data have no reset. A ring reset drops the request at once and leaves the data as they are, and after the release the node loads new data no sooner than the third ring_clk edge (80 ns), while the core's synchronized request falls within three core_clk edges (25 ns) of the drop"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_bridge.response_status", "u_ring.u_bridge.response_rdata"]
 to = ["u_ring.response_status", "u_ring.response_rdata"]
-reason = "handshake with held data: the core loads the response on the edge that raises the acknowledge and keeps it until it takes the next request, and the ring node selects and clocks it only once the acknowledge has passed its synchronizer"
+reason = "handshake with held data: the core loads the response only on the edge that ends an access that it took and raises the acknowledge, and keeps it until it takes the next request, which the ring side raises only after it has seen the acknowledge fall. A core reset leaves the response registers as they are and a request that it cut unanswered, so they hold still while the ring side's synchronizer can still show an acknowledge from before the reset. The ring node selects and clocks the response only once the acknowledge has passed its synchronizer"
 
 # Memory BIST start and status
 [[crossing]]
@@ -61,7 +61,7 @@ reason = "BIST acknowledge, running and done levels, each into sync_2ff on tck"
 scheme = "qualified"
 from = ["u_*_collar.fail", "u_*_collar.first_fail_address"]
 to = ["u_tap.data_shift"]
-reason = "held data: the collars keep their results from the end of a run to the next start, and the TAP captures them only while the synchronized done is high and no start is pending"
+reason = "held data: the collars keep their results from the end of a run to the next start, and the TAP captures them only while the synchronized done is high and no start is pending. A core reset clears done but not the results, which have no reset, so a capture through a done synchronized before the reset takes the last run's results whole. Only a start changes them, and the TAP hides done from the moment that it raises one"
 
 # Scan outputs
 [[crossing]]
