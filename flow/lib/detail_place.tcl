@@ -11,6 +11,13 @@ repair_design
 detailed_placement
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
 
+# Fix the spare gates and tie cells where they were legalized
+# Later legalization then moves their neighbours instead, which in run r29 had spread a cluster over 73 um. The
+# spare flip-flops stay movable, since repair may resize them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_c* [$inst getName]] && [$inst isDoNotTouch]} { $inst setPlacementStatus FIRM }
+}
+
 # Connect the new buffers' supplies and check the grid with every cell on it
 global_connect
 foreach net {VDD VSS} {
