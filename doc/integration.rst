@@ -568,8 +568,9 @@ Hand-off views
      - Verilog, once with supply pins and once without
      -
    * - SPEF
-     - parasitics of the final database
-     -
+     - parasitics of the final database: `galley_frc.spef` as extracted, `galley_frc_slow.spef` and
+       `galley_frc_fast.spef` with the capacitance scaled by 1.12 and 0.88, as sign-off times the block
+     - typical, slow and fast, in that order
    * - SDC
      - one file for each mode: func, shift, capture, bist
      -
@@ -582,6 +583,11 @@ Hand-off views
    * - spare cell list
      - every spare and its tie cells: instance, cell, place, cluster, and a flip-flop's chain and position
      -
+
+Time each corner with the SPEF and the Liberty view of that corner: `galley_frc_slow.spef` with
+`galley_frc_slow.lib`, `galley_frc.spef` with `galley_frc_typ.lib` and `galley_frc_fast.spef` with
+`galley_frc_fast.lib`. The Liberty views were written from those files, and the extracted file alone gives too
+little capacitance at the slow corner and too much at the fast one, both optimistic.
 
 The kit has the SRAM macros' fast Liberty at -55 C only, so the fast corner combines it with the cells at -40 C,
 as the flow does. The scan definition and the SVF file are described in the test document (GALLEY-FRC test).

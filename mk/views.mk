@@ -8,6 +8,8 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func bist shift capture
 VIEW_TIMING := signoff/timing.toml
 VIEW_POWER := signoff/galley_frc.toml
+VIEW_SPEF := $(VIEW_NAME).spef $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef
+CAP_SCALE := $(shell sed -n 's/^set corner_cap_scale {\(.*\)}$$/\1/p' $(SETTINGS))
 
 # Kit views of each corner
 TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -16,7 +18,7 @@ VIEW_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEW_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIBS)
 VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_pwr.v $(VIEW_NAME).spef \
+VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_pwr.v $(VIEW_SPEF) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc) \
   $(VIEW_NAME)_spares.txt
 
@@ -61,15 +63,20 @@ $(VIEW_NAME)_%.lib: $(BUILD)/6_final.odb scripts/views/timing_model.tcl $(SDC_FI
 	  $(OPENROAD) -log $(VIEW_LOGS)/timing_model_$*.log scripts/views/timing_model.tcl \
 	  | grep --line-buffered -E '^(views|FAIL|Error)',$(VIEW_LOGS)/timing_model_$*.log)
 
-# Copy the parasitics of the final stage
-# The kit's rules hold one extraction model, so there is one SPEF. Stop if the rules gain a model.
-$(VIEW_NAME).spef: $(BUILD)/6_final.odb $(RCX_RULES) | $(VIEWS)
+# Copy the parasitics of the final stage, nominal and as sign-off scales them for the slow and fast corners
+# The kit's rules hold one extraction model, so there is one nominal SPEF. Stop if the rules gain a model.
+$(VIEW_SPEF) &: $(BUILD)/6_final.odb $(RCX_RULES) | $(VIEWS)
 	@models=$$(grep -c '^DensityModel' $(RCX_RULES)); \
 	if [ "$$models" != 1 ]; then \
 	  echo "views: FAIL: $(RCX_RULES) holds $${models:-no} extraction models, the final SPEF model 0 only"; exit 1; \
 	fi
 	@$(call VIEW_STEP,SPEF copy from $(BUILD)/6_final.spef of model 0 and the only one of $(notdir $(RCX_RULES)),\
-	  cp $(BUILD)/6_final.spef $@.tmp && mv $@.tmp $@,the messages above)
+	  cp $(BUILD)/6_final.spef $(VIEW_NAME).spef.tmp && mv $(VIEW_NAME).spef.tmp $(VIEW_NAME).spef,the messages above)
+	@for corner in slow fast; do \
+	  $(call VIEW_STEP,$$corner SPEF copy from $(BUILD)/6_final_$$corner.spef,\
+	    cp $(BUILD)/6_final_$$corner.spef $(VIEW_NAME)_$$corner.spef.tmp \
+	    && mv $(VIEW_NAME)_$$corner.spef.tmp $(VIEW_NAME)_$$corner.spef,the messages above); \
+	done
 
 # List the spare cells for metal-only ECOs, with each flip-flop's chain and position
 $(VIEW_NAME)_spares.txt: $(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.txt scripts/views/spare_list.tcl | $(VIEW_LOGS)
@@ -83,6 +90,9 @@ $(VIEW_NAME)_%.sdc: $(VIEW_TIMING) $(wildcard constraints/*.sdc) scripts/views/m
 
 # Check that each view opens in its tool, shown failing first on the bad cases
 VIEW_CHECK_LEF = SIGNOFF_CONFIG=$(VIEW_POWER) VIEW_LEF=$(1) $(OPENROAD) -log $(VIEW_LOGS)/$(2).log scripts/views/check_lef.tcl
+VIEW_CHECK_SPEF = $(PYTHON_EXE) scripts/views/check_views.py spef --nominal $(VIEW_NAME).spef \
+  --corner slow=$(1)=$(word 2,$(CAP_SCALE)) --corner fast=$(VIEW_NAME)_fast.spef=$(word 4,$(CAP_SCALE))
+VIEW_READ_SPEF = VIEW_NETLIST=$(VIEW_NAME).v VIEW_SPEF="$(1)" $(OPENROAD) -log $(VIEW_LOGS)/$(2).log scripts/views/check_spef.tcl
 VIEW_CHECK_NETLIST = $(PYTHON_EXE) scripts/views/check_views.py netlist --gds $(VIEW_NAME).gds \
   $(foreach netlist,$(1),--netlist $(netlist))
 views-check: $(VIEW_FILES) | $(VIEW_WORK)
@@ -110,5 +120,23 @@ views-check: $(VIEW_FILES) | $(VIEW_WORK)
 	  | grep --line-buffered -E '^(views|FAIL|PASS|Error)',$(VIEW_LOGS)/check_macro.log)
 	@$(PYTHON_EXE) scripts/views/check_views.py corners --cell $(DESIGN_NAME) \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEW_NAME)_$(corner).lib)
+	@echo "views-check: bad case tests/cases/views_spef_nominal_unit.sed, which must fail"
+	@sed -f tests/cases/views_spef_nominal_unit.sed $(VIEW_NAME)_slow.spef > $(VIEW_WORK)/spef_nominal_unit.spef
+	@if $(call VIEW_CHECK_SPEF,$(VIEW_WORK)/spef_nominal_unit.spef) > $(VIEW_LOGS)/check_spef_nominal_unit.log; then \
+	  echo "views-check: FAIL: the slow SPEF with the nominal capacitance unit passed"; exit 1; \
+	fi; grep -q "the slow corner's capacitance unit is 1.0 pF" $(VIEW_LOGS)/check_spef_nominal_unit.log \
+	  || { echo "views-check: FAIL: the bad SPEF failed for another reason, see $(VIEW_LOGS)/check_spef_nominal_unit.log"; exit 1; }; \
+	grep -E '^FAIL' $(VIEW_LOGS)/check_spef_nominal_unit.log | sed 's/^/views-check: bad case: /'
+	@echo "views-check: bad case tests/cases/views_spef_nets_missing.sed, which must fail"
+	@sed -f tests/cases/views_spef_nets_missing.sed $(VIEW_NAME).spef > $(VIEW_WORK)/spef_nets_missing.spef
+	@if $(call VIEW_READ_SPEF,$(VIEW_WORK)/spef_nets_missing.spef,check_spef_nets_missing) > /dev/null; then \
+	  echo "views-check: FAIL: the SPEF with nets missing passed"; exit 1; \
+	fi; grep -q 'loaded drivers unannotated' $(VIEW_LOGS)/check_spef_nets_missing.log \
+	  || { echo "views-check: FAIL: the bad SPEF failed for another reason, see $(VIEW_LOGS)/check_spef_nets_missing.log"; exit 1; }; \
+	grep -E '^FAIL' $(VIEW_LOGS)/check_spef_nets_missing.log | cut -c 1-200 | sed 's/^/views-check: bad case: /'
+	@echo "views-check: each corner's SPEF against the nominal one and the netlist"
+	@$(call VIEW_CHECK_SPEF,$(VIEW_NAME)_slow.spef)
+	@$(call VIEW_STEP,SPEF read-back,$(call VIEW_READ_SPEF,$(VIEW_SPEF),check_spef) \
+	  | grep --line-buffered -E '^(views|FAIL|PASS|Error)',$(VIEW_LOGS)/check_spef.log)
 	@echo "views-check: netlists against the GDS"
 	@$(call VIEW_STEP,netlist check,$(call VIEW_CHECK_NETLIST,$(VIEW_NAME).v $(VIEW_NAME)_pwr.v),the messages above)

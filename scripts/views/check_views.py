@@ -1,4 +1,4 @@
-"""Netlist against the GDS, and the corners' models against each other"""
+"""Netlist against the GDS, and the corners' models and parasitics against each other"""
 
 import argparse
 import re
@@ -97,6 +97,44 @@ def check_corners(args):
     print(f"PASS: the models are ordered {', '.join(corner for corner, _ in delays)} by delay")
 
 
+def spef_header(path):
+    """The capacitance unit in pF and the D_NET count of a SPEF file, and its lines"""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    units = [line for line in lines if line.startswith("*C_UNIT")]
+    if len(units) != 1:
+        fail(f"{path} has {len(units)} *C_UNIT lines, not 1")
+    match = re.fullmatch(r"\*C_UNIT\s+([0-9.]+)\s+PF", units[0])
+    if not match:
+        fail(f"{path}: unparsed capacitance unit '{units[0]}'")
+    nets = sum(line.startswith("*D_NET") for line in lines)
+    if not nets:
+        fail(f"{path} has no *D_NET")
+    return float(match.group(1)), nets, lines
+
+
+def check_spef(args):
+    # The nominal extraction is in pF
+    unit, nets, nominal = spef_header(args.nominal)
+    if unit != 1.0:
+        fail(f"{args.nominal} has a capacitance unit of {unit} pF, not 1 pF")
+    print(f"views: {args.nominal}: nominal, {nets} nets")
+
+    # Each corner's copy differs from it in the capacitance unit only
+    for entry in args.corner:
+        corner, path, scale = entry.split("=")
+        unit, count, lines = spef_header(path)
+        if abs(unit - float(scale)) > 1e-9:
+            fail(f"{path}: the {corner} corner's capacitance unit is {unit} pF, not {scale} pF")
+        changed = [index for index, (line, base) in enumerate(zip(lines, nominal))
+                   if line != base and not line.startswith("*C_UNIT")]
+        if len(lines) != len(nominal) or changed:
+            where = f"line {changed[0] + 1}" if changed else f"{len(lines)} lines against {len(nominal)}"
+            fail(f"{path} differs from {args.nominal} beyond the capacitance unit, at {where}")
+        print(f"views: {path}: {corner} corner, capacitance unit {unit} pF, {count} nets")
+    print(f"PASS: the corners' parasitics are the nominal extraction scaled by their capacitance unit")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -106,11 +144,16 @@ def main():
     corners = commands.add_parser("corners")
     corners.add_argument("--cell", required=True)
     corners.add_argument("--lib", action="append", required=True, help="corner=path, slowest first")
+    spef = commands.add_parser("spef")
+    spef.add_argument("--nominal", required=True)
+    spef.add_argument("--corner", action="append", required=True, help="corner=path=capacitance unit in pF")
     args = parser.parse_args()
     if args.command == "netlist":
         check_netlist(args)
-    else:
+    elif args.command == "corners":
         check_corners(args)
+    else:
+        check_spef(args)
 
 
 if __name__ == "__main__":

@@ -74,7 +74,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make place` | synthesis, floorplan, power grid, placement, placed timing reports and the picture, in `build/flow/galley_frc` |
 | `make final` | the flow on to scan, clock tree, global and detailed routing, repair on the routed database in up to three rounds, the final database, netlist, SPEF (nominal, and copies scaled for the slow and fast corners) and GDS |
 | `make signoff` | `make final`, the project's own checks (`check-scan`, `check-final`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`, `scan-enable`) and every sign-off check, into `build/signoff/full`; 2 h 17 min from an empty build folder with `THREADS=8` beside other jobs (run r28) |
-| `make views` | the hand-off views from the final database into `build/views`: GDS, LEF, Liberty for three corners, netlists, SPEF, the SDC of each mode, the scan definition, the stuck-at patterns with their ATPG report, and the BIST SVF, and their read-back check |
+| `make views` | the hand-off views from the final database into `build/views`: GDS, LEF, Liberty and SPEF for three corners, netlists, the SDC of each mode, the scan definition, the stuck-at patterns with their ATPG report, and the BIST SVF, and their read-back check |
 | `make atpg` | stuck-at ATPG and the TAP test on the final netlist into `build/atpg`: patterns, fault list and coverage report; 18 min with `ATPG_JOBS=5` (r26) |
 | `make scan-patterns` | `make atpg`, then `make pattern-sim` (every pattern and TAP block in Verilator, 600 patterns and the TAP blocks in Icarus, 40 min with `PATSIM_JOBS=10`) and `make fault-injection` (54 min with `PATSIM_JOBS=10`); 1 h 51 min in all on r25's database (r26) |
 | `make scan-enable` | capture-mode timing from `scan_en` to every SCE pin of the final database (part of `make signoff`) |
