@@ -414,7 +414,9 @@ learned from RX_ID on the fabric link.
    * - `bist`
      - memory BIST driven only through the TAP pins, all 12 macros pass, STATUS during the run, reload after it
    * - `core_reset`, `ring_reset`, `tap_reset`
-     - each reset alone in mid-traffic, and an access in the first cycle after it ends
+     - each reset alone in mid-traffic, and an access in the first cycle after it ends; `core_reset` also pulses
+       `core_rst_n` for 4 to 50 ns at 33 times around a ring read's acknowledge, and `tap_reset` starts memory
+       BIST with `tck` stopped low after its falling edge in Update-DR
    * - `random +seed=1`, `random +seed=2`
      - mixed traffic with credit stalls (seed 2 heavier, with a 40-word fabric buffer)
    * - `ring_tables`
@@ -436,12 +438,22 @@ edges and the one-address rule of the two-port macros are assertions in the wrap
 `exchanges` run starts with the counterexamples of the protocol models: a stale frame into a reused index, a
 frame naming an index that a later opener takes, and an opener right after the last index is freed.
 
-Two checks need the design's inside and are therefore kept out of the sign-off bench, which stays at the pins.
-They are bound into the RTL by tb/tb_bound_checks.svh: an assertion that the ring node takes no header while its
-synchronized reset is asserted, and a stuck bit in DT2 at address 0x137 during memory BIST, which the `core_reset`
-run arms for its status reads over a core reset. `make bound-checks` builds the bench against the RTL with that file
-added and runs them, after showing each fail on a copy of the RTL without its fix (tests/cases/bound_checks_*). Without it, `core_reset` sees every macro pass, and cannot tell the last run's
-results from cleared ones.
+Some checks need the design's inside and are therefore kept out of the sign-off bench, which stays at the pins.
+They are bound into the RTL by tb/tb_bound_checks.svh:
+
+- the ring node takes no header while its synchronized reset is asserted
+- the TAP's instruction and BIST start are updated on the falling edge of `tck` in Update-IR and Update-DR
+- the ring bridge's response registers do not change between the two `ring_clk` edges before one that takes them
+  through the synchronized acknowledge, and its request data hold over every `core_clk` cycle with the
+  synchronized request high
+- the BIST results hold over the `tck` cycle before each MBIST_STATUS capture with done seen
+- a stuck bit in DT2 at address 0x137 during memory BIST, which the `core_reset` run arms for its status reads over
+  a core reset. Without it, `core_reset` sees every macro pass, and cannot tell the last run's results from
+  cleared ones.
+
+`make bound-checks` builds the bench against the RTL with that file added and runs `ring_reset_packets`,
+`ring_reset`, `core_reset`, `bist` and `tap_stopped_tck` (the stopped-`tck` part of `tap_reset` alone), after
+showing each check fail on a copy of the RTL without its fix (tests/cases/bound_checks_*).
 
 Two mutants of the sign-off mutant run survive the bench, and both are proved below to change no output.
 

@@ -562,8 +562,8 @@ alone on the chain in this file, so set HIR, TIR, HDR and TDR for the other TAPs
      TDO (0000000000000000000000000000003)
      MASK (3FFFFFFFFFFFFFFFFFFFFFFFFFFFFFF);
 
-The whole sequence is 2,209 `tck` cycles, 110.5 us at 20 MHz. The start takes effect at the Update-DR of the
-2-bit scan. Note that the check of MBIST_CTRL must shift 0 into bit 0, because a 1 there starts a new run at
+The whole sequence is 2,209 `tck` cycles, 110.5 us at 20 MHz. The start takes effect on the falling edge of `tck` in the
+Update-DR of the 2-bit scan. Note that the check of MBIST_CTRL must shift 0 into bit 0, because a 1 there starts a new run at
 its Update-DR.
 
 Run time
@@ -575,8 +575,8 @@ takes about 10,300 `core_clk` cycles, 85.8 us at 120 MHz and 1,717 `tck` cycles 
 2,000 `tck` cycles and at least 100 us, which leaves about 16% on that at any `tck` up to 20 MHz. The BIST
 results are ready well within the 50,000 `core_clk` cycles of the specification.
 
-In the simulations below, `fab_ready` fell about 13 `core_clk` cycles after the start's Update-DR and rose
-again 10,772 cycles later. That span holds the drain, the March and the 512-cycle table sweep after it, so the March
+`fab_ready` falls about 7 `core_clk` cycles after the falling edge of `tck` in the start's Update-DR (bench,
+`+test=tap_reset`, which also stops `tck` there). In the simulations below it rose again 10,772 cycles later. That span holds the drain, the March and the 512-cycle table sweep after it, so the March
 took about 10,250 cycles. The sequence read MBIST_CTRL about 12,040 `core_clk` cycles after the start.
 
 Reading a failure
