@@ -1018,6 +1018,9 @@ The test coverage meets the target by 0.41 points (about 1,340 faults). It rose 
    * - release 1.2 (run r26 on r25's database)
      - 98.41%
      - the TAP test, and the tied TAP pins counted as tied
+   * - release 1.3 (`make atpg` on run r30's database)
+     - 98.39%
+     - compacted patterns (1,752), and 6,160 pin faults of the spare cells, of which 5,108 are tied or unused
 
 What still counts against it:
 

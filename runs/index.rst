@@ -153,7 +153,16 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 0 (routing and DRC)
      - 1,012,196 (r28)
+   * - `r29, r30 <r29_r30_tap_and_ring_fixes.rst>`_
+     - the TAP's falling-edge updates and the ring response through a core reset; r29 failed on a spare cluster
+       spread and record, r30 on record only, then SIGNOFF PASS from `--record`
+     - +0.160 (r30)
+     - 0.00
+     - +0.073
+     - 0
+     - 0 (routing and DRC)
+     - 1,015,884 (r30)
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
-`signoff run signoff/galley_frc.toml --record` (run r24), and the sign-off check `record` compares every later
+`signoff run signoff/galley_frc.toml --record` (run r30), and the sign-off check `record` compares every later
 run with it.

@@ -8,14 +8,15 @@ owning processor, or a status request to the transmit side. The ASIC carries fou
 `galley_frc`, in IHP SG13G2 at 120 MHz, with 12 SRAM macros, 16 scan chains and memory BIST through an IEEE
 1149.1 TAP.
 
-![Final routed layout of run r28: four macro rows in three columns, cell rows filled, 88 spare clusters](runs/r28_final.png)
+![Final routed layout of run r30: four macro rows in three columns, cell rows filled, 88 spare clusters](runs/r30_final.png)
 
-Release 1.3 is in progress and not yet signed off as a release. Its layout adds 88 clusters of spare cells for
-metal-only ECOs (792 spares, 352 tie cells) to the frozen floorplan of release 1.2, and its stuck-at patterns are
-compacted. A clean clone of a38a3b4 with an empty build folder (run r28) gave SIGNOFF PASS from `make signoff`,
-with every own check passing. The flow inputs of main's head are those of a38a3b4. `signoff run --release`,
-`make views` and `make scan-patterns` have not yet completed on r28's database, so release 1.2 (1ade358) stays
-the signed-off release until they do.
+Release 1.3 is the commit named in the release table below. Its layout carries 88 clusters of spare cells for
+metal-only ECOs (792 spares, 352 tie cells) on the frozen floorplan of release 1.2, its stuck-at patterns are
+compacted, the TAP takes the memory BIST start and a new instruction on the falling edge of `tck`, the ring bridge
+keeps its response through a short core reset, and the hand-off views carry the SPEF of each corner. A clean clone
+of e9a49f3 with an empty build folder (run r30) passed every check of `make signoff` except record, which the RTL
+change moved, and every own check; `signoff run --record` on its build then gave SIGNOFF PASS, and `signoff run
+--release` at defd648 gave SIGNOFF PASS (29 passed). `make views` and `make scan-patterns` ran on r30's database.
 
 ## Targets
 
@@ -23,34 +24,32 @@ the signed-off release until they do.
 |---|---|---|---|
 | decision interval, back to back on one device | 4 cycles | 4.0 | bench `+test=workload` |
 | decision latency, last header word to decision | 12 cycles | 11 | bench `+test=workload` |
-| memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r28 |
-| setup, every mode, slow corner | 0 | +0.168 ns | r28 |
-| hold, every mode, slow and fast corners | 0 | +0.060 ns | r28 |
-| clock slew at registers | 150 ps, kept 5% under (142.5 ps) | 118.7 ps (slow corner), clock report | r28 |
-| core_clk skew at port registers | 0.5 ns | 0.35 ns (slow corner, clock report) | r28 |
+| memory BIST through the TAP, final netlist, from X | 50,000 cycles | 13,254 `core_clk` cycles, 2,208 `tck` cycles, all 12 macros pass | r30 |
+| setup, every mode, slow corner | 0 | +0.160 ns | r30 |
+| hold, every mode, slow and fast corners | 0 | +0.073 ns | r30 |
+| clock slew at registers | 150 ps, kept 5% under (142.5 ps) | 114.8 ps (slow corner), clock report | r30 |
+| core_clk skew at port registers | 0.5 ns | 0.29 ns (slow corner, clock report) | r30 |
 | cells after scan | about 31,000 (planned 34,500 from r01) | 35,478 without buffers and ties | r24 |
-| utilization on the routed design | 53% | 53.78%, spares included | r28 |
+| utilization on the routed design | 53% | 53.86%, spares included | r30 |
 | outline | 1.5:1 at 53% | 2,774.88 x 1,849.92 um | r24 |
-| static IR drop per rail | 1.6% at the workload's power | VDD 0.68%, VSS 0.61% | r28 |
+| static IR drop per rail | 1.6% at the workload's power | VDD 0.65%, VSS 0.58% | r30 |
 | IR drop during memory BIST (estimate) | 2% at 1.25 times the power | VDD 1.58% at 1.25 times | r24 |
-| power on the workload | | 69.79 mW (typical corner), of which the spares 0.53 mW | r28 |
-| scan chains | 16, within 1% | 480 to 481 flip-flops (0.21%), 88 spares among them, 16 lockup latches | r28 |
-| scan wire a flip-flop, port wiring included | 25 um | 22.6 um | r28 |
+| power on the workload | | 69.89 mW (typical corner) | r30 |
+| scan chains | 16, within 1% | 480 to 481 flip-flops (0.21%), 88 spares among them, 14 lockup latches | r30 |
+| scan wire a flip-flop, port wiring included | 25 um | 22.8 um | r30 |
 | line and branch coverage | 90% | 97.1% and 94.6% | r24 |
-| DRC, LVS, routing, antennas | clean | clean | r28 |
-| stuck-at test coverage, uncollapsed pin faults | 98% | 98.41%; 96.91% on r24 before the TAP test, 95.30% on r17 before the macro fold | `make atpg` on r25's database (r26) |
-| stuck-at fault coverage | | 93.68% of 344,524 pin faults | `make atpg` on r25's database (r26) |
-| scan patterns, TAP test and test time at 20 MHz | | 5,066 and the chain test, 6 TAP blocks of 6,199 TAP cycles, 2,420,941 cycles (121.0 ms) | `make atpg` on r25's database (r26) |
-| patterns simulated on the final netlist | every pattern | 5,067 and the 6 TAP blocks in Verilator (twice, 37.7 M scan bits and 12,392 TAP bits a run), 600 and the TAP blocks in Icarus (4.5 M bits), 0 mismatches, 0 unknown | `make pattern-sim` on r25's database (r26) |
+| DRC, LVS, routing, antennas | clean | clean | r30 |
+| stuck-at test coverage, uncollapsed pin faults | 98% | 98.39%; 98.41% on r25's database (r26) before compaction, 96.91% on r24 before the TAP test | `make atpg` on r30's database |
+| stuck-at fault coverage | | 92.33% of 349,290 pin faults, spares' 6,160 included | `make atpg` on r30's database |
+| scan patterns, TAP test and test time at 20 MHz | | 1,752 and the chain test, 6 TAP blocks, 854,028 cycles (42.70 ms); 5,066 and 121.0 ms uncompacted on r26 | `make atpg` on r30's database |
+| patterns simulated on the final netlist | every pattern | 1,753 and the 6 TAP blocks in Verilator (twice, 13.2 M bits and 12,386 TAP bits a run), 600 and the TAP blocks in Icarus (4.5 M bits), 0 mismatches, 0 unknown | `make pattern-sim` on r30's database |
 | faults injected at pins | 100 detected, 100 undetectable or untestable | 257 injected: all 150 detected ones (50 of them by the TAP test) fail a compare; one of the 107 others, an AM fault, fails in Verilator with the macro outputs at 0 (see Open) | `make fault-injection` on r25's database (r26) |
 | scan_en to SCE pins in capture | 0 | setup +22.5 ns, hold +5.1 ns, 7,762 SCE pins | `make scan-enable` on r24 |
-| slew and capacitance limits | Liberty's | no pin over | r28 |
-| spare cells, every logic cell within reach of a whole cluster | 200 um | 88 clusters, 792 spares unused, 189.6 um at most | r28, `check-final` |
+| slew and capacitance limits | Liberty's | no pin over | r30 |
+| spare cells, every logic cell within reach of a whole cluster | 200 um | 88 clusters, 792 spares unused, 191.7 um at most, clusters within 28.7 um | r30, `check-final` |
 
-Each figure of r28 comes from its `make signoff` from an empty build folder, recorded in
-runs/r27_r28_spare_cells.rst. The stuck-at figures are still those of release 1.2's database (r26, 5,066
-patterns). `make atpg` with the compaction on r27's netlist, which carries the spares, gave 1,768 patterns,
-43.09 ms a part and 98.40% test coverage; it has not yet run on r28's netlist.
+Each figure of r30 comes from its `make signoff` from an empty build folder, or from `make scan-patterns` on its
+database, recorded in runs/r29_r30_tap_and_ring_fixes.rst.
 
 ## RTL freeze
 
@@ -59,7 +58,9 @@ failing test in its commit and run record. Three review findings changed it sinc
 node no longer takes a header in reset, the collars keep their results through a core reset, and the collars'
 March pipeline is reset. The stuck-at coverage report changed it once more (run r24): the memory wrappers fold
 their macros' input pins onto scan flip-flops, and the single-port read data register takes that fold while
-`test_mode` is 1.
+`test_mode` is 1. Two defects changed it for release 1.3 (run r30): the TAP takes the BIST start and a new
+instruction on the falling edge of `tck` in Update-DR and Update-IR, and the ring bridge leaves a request that a
+core reset cut unanswered instead of reloading its response registers, which the ring side could be reading.
 
 ## Using the repository
 
@@ -73,9 +74,9 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | the test command: `signoff run signoff/galley_frc.toml --only lock,design,bench,coverage,mutants`, the bound checks, the flow through global placement with its checks (`make ci-flow`), the bad cases of those checks, the four-state simulation, `signoff run --early` on the placed database, the floorplan check, the macro fold bench (`make macro-fold`), and the ATPG, TAP test, pattern simulation and fault injection on two small cases, one of them with the TAP (`make atpg-ci`, `make patsim-ci`) |
 | `make place` | synthesis, floorplan, power grid, placement, placed timing reports and the picture, in `build/flow/galley_frc` |
 | `make final` | the flow on to scan, clock tree, global and detailed routing, repair on the routed database in up to three rounds, the final database, netlist, SPEF (nominal, and copies scaled for the slow and fast corners) and GDS |
-| `make signoff` | `make final`, the project's own checks (`check-scan`, `check-final`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`, `scan-enable`) and every sign-off check, into `build/signoff/full`; 2 h 17 min from an empty build folder with `THREADS=8` beside other jobs (run r28) |
+| `make signoff` | `make final`, the project's own checks (`check-scan`, `check-final`, `four-state-final`, `scan-shift`, `bist-netlist`, `utilization`, `ir-drop-bist`, `clock-report`, `scan-enable`) and every sign-off check, into `build/signoff/full`; 1 h 46 min from an empty build folder with `THREADS=8` (run r30) |
 | `make views` | the hand-off views from the final database into `build/views`: GDS, LEF, Liberty and SPEF for three corners, netlists, the SDC of each mode, the scan definition, the stuck-at patterns with their ATPG report, and the BIST SVF, and their read-back check |
-| `make atpg` | stuck-at ATPG and the TAP test on the final netlist into `build/atpg`: patterns, fault list and coverage report; 18 min with `ATPG_JOBS=5` (r26) |
+| `make atpg` | stuck-at ATPG and the TAP test on the final netlist into `build/atpg`: patterns, fault list and coverage report; 15 min with `ATPG_JOBS=4` (r30) |
 | `make scan-patterns` | `make atpg`, then `make pattern-sim` (every pattern and TAP block in Verilator, 600 patterns and the TAP blocks in Icarus, 40 min with `PATSIM_JOBS=10`) and `make fault-injection` (54 min with `PATSIM_JOBS=10`); 1 h 51 min in all on r25's database (r26) |
 | `make scan-enable` | capture-mode timing from `scan_en` to every SCE pin of the final database (part of `make signoff`) |
 | `make strict-antenna` | the kit's antenna deck, made stricter in the build folder, on the final GDS; 13 min on r24 |
@@ -120,10 +121,9 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 
 ## Open
 
-signoff/pending is empty. Release 1.3 still needs, on r28's database: `signoff run --release`, `make views`
-(which now writes the spare cell list) and `make scan-patterns` with the compacted patterns and the fault
-injection in three fills. The full `make fault-injection` has not been run in three fills on any database
-(doc/test.rst, Validation). The spare count is 792, not the usual 1.5% of about 530, because a lattice that
+signoff/pending is empty. The three fills of the fault injection are not a proof over every value of the macro
+outputs and the power-up state, and fewer faults are detected five times after compaction (206,038 against
+259,069 once, r30). The spare count is 792, not the usual 1.5% of about 530, because a lattice that
 keeps every logic cell within 200 um of a whole cluster needs 88 clusters here (doc/plan.rst, Spare cells).
 
 The ATPG tool's own undetectability proofs were wrong for 2,391 faults on this design, so only faults that
@@ -133,7 +133,7 @@ core receives. The kit's extra DRC rules and density were not run: the sign-off 
 `extra_rules = false`, since they take over an hour on a core of this size. The stricter antenna deck is not part
 of `make signoff`, and the repair rounds do not stop on an antenna net that they leave. Known weaknesses are
 listed in doc/plan.rst, Verification, in doc/test.rst, What is not covered, and the flow's in the run records
-(runs/r27_r28_spare_cells.rst for the last runs).
+(runs/r29_r30_tap_and_ring_fixes.rst for the last runs).
 
 ## Release
 
@@ -142,7 +142,7 @@ beside the commits in the repository where they were made.
 
 | Release | Commit | Sign-off run | Clean-checkout `make signoff` | Verdict |
 |---|---|---|---|---|
-| 1.3 (in progress) | not yet named; flow of a38a3b4 | r28, on a38a3b4 | r28, on a38a3b4 | r28: SIGNOFF PASS from `make signoff`; `--release`, views and patterns not yet run |
+| 1.3 | flow of e9a49f3 | r30, on e9a49f3, `signoff run --record` | r30, on e9a49f3, then `--release` on its database at defd648 | r30: 28 passed and record failed on the moved excepted endpoints; `--record`: SIGNOFF PASS; `--release`: SIGNOFF PASS (29 passed) |
 | 1.2 | 1ade358 (flow of c7d43c5) | r24, on c7d43c5, `signoff run --record` | r25, on 1ade358, then `--release` on its database | r25: SIGNOFF PASS from `make signoff` and from `--release`; r24: 28 passed, and record failed only on its own pending row, which 1ade358 removes |
 | 1.1 | 757ac95 (flow of 6445fca), tag `v1.1` | r17, `signoff run --record` | r18, on 6445fca | SIGNOFF PASS in both |
 | 1.0 | 20957b8, tag `v1.0` | r09 | r09, on 20957b8 | not signed off: antenna, slack and electrical rows were open |
@@ -153,4 +153,7 @@ Commits after 1ade358 change the documents, signoff/pending, the ATPG, TAP test 
 with their test cases, and one comment in `rtl/sram_2p_512x32.sv`. That comment is a flow input by content, so a
 checkout of a later commit runs the flow again from synthesis. No later commit was taken through `make signoff`.
 The stuck-at patterns and the TAP test of release 1.2 come from the later scripts on r25's database (run r26,
-`make scan-patterns`). `make views` builds the hand-off views from the final database of a release's build.
+`make scan-patterns`). Release 1.3's commit differs from e9a49f3 in runs/signoff.csv, the views' make file and
+check scripts with their test cases, the documents and the README, none of them a flow input, so a checkout of
+it runs the flow to r30's database. Its patterns and views come from `make scan-patterns` and `make views` on
+r30's database. `make views` builds the hand-off views from the final database of a release's build.
