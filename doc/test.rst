@@ -1211,6 +1211,19 @@ column for each fill (D for a failing compare).
    * - Check
      - Run
      - Result
+   * - faults injected at pins in three fills, full size
+     - `make fault-injection` on release 1.3's netlist and patterns (run r30, `PATSIM_JOBS=11`)
+     - FAIL, 3 faults not judged: of 258 drawn (73 DS, 27 DC, 50 DT, 65 UT, 9 UU, 5 UB, 5 UR, 19 AM, 5 AT), all 150
+       detected ones fail a compare in fills 0, 1 and r1, and none of the others fails, so there is no
+       disagreement. 3 stuck-at-1 faults on spare gate outputs that drive no net cannot be injected. 12 DC and DT
+       faults fail in Icarus only on unknown bits. 2,529 s on 11 cores
+   * - every compacted pattern and TAP block in Verilator in two fills, 600 patterns and the TAP blocks in Icarus
+     - `make pattern-sim` on release 1.3's netlist and patterns (run r30)
+     - PASS: 1,753 patterns and 6 TAP blocks, 13,180,975 bits and 12,386 TAP bits a Verilator run (50 s and 48 s),
+       4,511,568 bits and 12,386 TAP bits in Icarus, 0 mismatches, 0 unknown
+   * - loss check, the compacted set against the uncompacted one
+     - `make atpg` on r30's database
+     - PASS: all 259,069 faults that the 9,755 uncompacted patterns detect are detected by the 1,752 compacted ones
    * - faults injected at pins in three fills, the fault that failed in one fill
      - `make fault-injection PATSIM_FAULT_IDS=43476` on release 1.2's netlist and patterns (run on r26's database)
      - PASS: AM fault `_45770_/A` stuck at 0 fails a compare in fills 0 and r1 (pattern 1, `u_pt0.rdata[6]`) and

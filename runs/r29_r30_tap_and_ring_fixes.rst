@@ -84,6 +84,18 @@ Stuck-at patterns and views
 
     pattern-sim: PASS Verilator 1753 patterns and 13180975 bits, 6 TAP blocks and 12386 TAP bits a run, twice; Icarus 600 patterns and 4511568 bits, 6 TAP blocks and 12386 TAP bits; 0 mismatches, 0 unknown
 
+`make fault-injection` (`PATSIM_JOBS=11`, 2,529 s) failed. All 258 drawn faults but 3 agreed with their class in
+fills 0, 1 and random, with no disagreement. The 3 are stuck-at-1 faults on outputs of spare gates that drive no
+net (`spare_c29_inv/Y`, `spare_c68_xor2/X`, `spare_c82_inv/Y`), which the injector cannot place, and a fault that is
+not judged fails the target::
+
+    fault-injection: sample with seed 1: 258 faults, DS 73, DC 27, DT 50, UT 65, UU 9, UB 5, UR 5, AM 19, AT 5
+    fault-injection: Verilator: 765 fault runs, fill 0 6215 s, fill 1 6239 s, fill r1 6136 s; Icarus: 150 fault runs, 5547 s
+    fault-injection: FAIL 0 disagreements, 3 faults not judged; report build/patsim/faults/fault_injection.txt
+
+The sample now reaches the spare cells, whose unused outputs have no net. Either the sampler must leave such
+faults out with a written reason, or the injector must judge them, before the target can pass on this database.
+
 `make views` (333 s) wrote every view with the SPEF of each corner, and views-check passed, its four bad cases
 caught::
 

@@ -16,7 +16,9 @@ compacted, the TAP takes the memory BIST start and a new instruction on the fall
 keeps its response through a short core reset, and the hand-off views carry the SPEF of each corner. A clean clone
 of e9a49f3 with an empty build folder (run r30) passed every check of `make signoff` except record, which the RTL
 change moved, and every own check; `signoff run --record` on its build then gave SIGNOFF PASS, and `signoff run
---release` at defd648 gave SIGNOFF PASS (29 passed). `make views` and `make scan-patterns` ran on r30's database.
+--release` at defd648 gave SIGNOFF PASS (29 passed). `make views` passed on r30's database, and `make
+scan-patterns` passed its ATPG, loss check and pattern simulation there, while its fault injection fails on 3
+faults that it cannot inject (see Open).
 
 ## Targets
 
@@ -43,7 +45,7 @@ change moved, and every own check; `signoff run --record` on its build then gave
 | stuck-at fault coverage | | 92.33% of 349,290 pin faults, spares' 6,160 included | `make atpg` on r30's database |
 | scan patterns, TAP test and test time at 20 MHz | | 1,752 and the chain test, 6 TAP blocks, 854,028 cycles (42.70 ms); 5,066 and 121.0 ms uncompacted on r26 | `make atpg` on r30's database |
 | patterns simulated on the final netlist | every pattern | 1,753 and the 6 TAP blocks in Verilator (twice, 13.2 M bits and 12,386 TAP bits a run), 600 and the TAP blocks in Icarus (4.5 M bits), 0 mismatches, 0 unknown | `make pattern-sim` on r30's database |
-| faults injected at pins | 100 detected, 100 undetectable or untestable | 257 injected: all 150 detected ones (50 of them by the TAP test) fail a compare; one of the 107 others, an AM fault, fails in Verilator with the macro outputs at 0 (see Open) | `make fault-injection` on r25's database (r26) |
+| faults injected at pins | 100 detected, 100 undetectable or untestable | FAIL: 258 drawn, 150 detected (50 by the TAP test) fail a compare in all three fills, no undetectable one fails, 0 disagreements; 3 faults on spare gate outputs that drive no net could not be injected, so they are not judged (see Open) | `make fault-injection` on r30's database |
 | scan_en to SCE pins in capture | 0 | setup +22.5 ns, hold +5.1 ns, 7,762 SCE pins | `make scan-enable` on r24 |
 | slew and capacitance limits | Liberty's | no pin over | r30 |
 | spare cells, every logic cell within reach of a whole cluster | 200 um | 88 clusters, 792 spares unused, 191.7 um at most, clusters within 28.7 um | r30, `check-final` |
@@ -121,7 +123,10 @@ drop during BIST or report the trees per mode, so the project's own scripts cove
 
 ## Open
 
-signoff/pending is empty. The three fills of the fault injection are not a proof over every value of the macro
+signoff/pending is empty. `make fault-injection` on r30's database fails: it drew 3 faults on spare gate outputs
+that drive no net, which the injector cannot place, and a fault that is not judged fails the target. Every other
+fault of the sample agreed with its class in all three fills. The sampler or the injector must handle such pins
+before the target can pass. The three fills of the fault injection are not a proof over every value of the macro
 outputs and the power-up state, and fewer faults are detected five times after compaction (206,038 against
 259,069 once, r30). The spare count is 792, not the usual 1.5% of about 530, because a lattice that
 keeps every logic cell within 200 um of a whole cluster needs 88 clusters here (doc/plan.rst, Spare cells).
