@@ -10,15 +10,15 @@ owning processor, or a status request to the transmit side. The ASIC carries fou
 
 ![Final routed layout of run r30: four macro rows in three columns, cell rows filled, 88 spare clusters](runs/r30_final.png)
 
-Release 1.3 is the commit named in the release table below. Its layout carries 88 clusters of spare cells for
-metal-only ECOs (792 spares, 352 tie cells) on the frozen floorplan of release 1.2, its stuck-at patterns are
-compacted, the TAP takes the memory BIST start and a new instruction on the falling edge of `tck`, the ring bridge
-keeps its response through a short core reset, and the hand-off views carry the SPEF of each corner. A clean clone
-of e9a49f3 with an empty build folder (run r30) passed every check of `make signoff` except record, which the RTL
-change moved, and every own check; `signoff run --record` on its build then gave SIGNOFF PASS, and `signoff run
---release` at defd648 gave SIGNOFF PASS (29 passed). `make views` passed on r30's database, and `make
-scan-patterns` passed its ATPG, loss check and pattern simulation there, while its fault injection fails on 3
-faults that it cannot inject (see Open).
+Release 1.3 is 36a3b33. Main's head differs from it only in this README, which names it. Its layout carries 88
+clusters of spare cells for metal-only ECOs (792 spares, 352 tie cells) on the frozen floorplan of release 1.2, its
+stuck-at patterns are compacted, the TAP takes the memory BIST start and a new instruction on the falling edge of
+`tck`, the ring bridge keeps its response through a short core reset, and the hand-off views carry the SPEF of each
+corner. A clean clone of e9a49f3 with an empty build folder (run r30) passed every check of `make signoff` except
+record, which the RTL change moved, and every own check; `signoff run --record` on its build then gave SIGNOFF
+PASS, and `signoff run --release` at defd648 gave SIGNOFF PASS (29 passed). `make views` passed on r30's database,
+and `make scan-patterns` passed its ATPG, loss check and pattern simulation there, while its fault injection fails
+on 3 faults that it cannot inject (see Open).
 
 ## Targets
 
@@ -147,7 +147,7 @@ beside the commits in the repository where they were made.
 
 | Release | Commit | Sign-off run | Clean-checkout `make signoff` | Verdict |
 |---|---|---|---|---|
-| 1.3 | flow of e9a49f3 | r30, on e9a49f3, `signoff run --record` | r30, on e9a49f3, then `--release` on its database at defd648 | r30: 28 passed and record failed on the moved excepted endpoints; `--record`: SIGNOFF PASS; `--release`: SIGNOFF PASS (29 passed) |
+| 1.3 | 36a3b33 (flow of e9a49f3) | r30, on e9a49f3, `signoff run --record` | r30, on e9a49f3, then `--release` on its database at defd648 | r30: 28 passed and record failed on the moved excepted endpoints; `--record`: SIGNOFF PASS; `--release`: SIGNOFF PASS (29 passed) |
 | 1.2 | 1ade358 (flow of c7d43c5) | r24, on c7d43c5, `signoff run --record` | r25, on 1ade358, then `--release` on its database | r25: SIGNOFF PASS from `make signoff` and from `--release`; r24: 28 passed, and record failed only on its own pending row, which 1ade358 removes |
 | 1.1 | 757ac95 (flow of 6445fca), tag `v1.1` | r17, `signoff run --record` | r18, on 6445fca | SIGNOFF PASS in both |
 | 1.0 | 20957b8, tag `v1.0` | r09 | r09, on 20957b8 | not signed off: antenna, slack and electrical rows were open |
@@ -158,7 +158,7 @@ Commits after 1ade358 change the documents, signoff/pending, the ATPG, TAP test 
 with their test cases, and one comment in `rtl/sram_2p_512x32.sv`. That comment is a flow input by content, so a
 checkout of a later commit runs the flow again from synthesis. No later commit was taken through `make signoff`.
 The stuck-at patterns and the TAP test of release 1.2 come from the later scripts on r25's database (run r26,
-`make scan-patterns`). Release 1.3's commit differs from e9a49f3 in runs/signoff.csv, the views' make file and
+`make scan-patterns`). Release 1.3's commit 36a3b33 differs from e9a49f3 in runs/signoff.csv, the views' make file and
 check scripts with their test cases, the documents and the README, none of them a flow input, so a checkout of
 it runs the flow to r30's database. Its patterns and views come from `make scan-patterns` and `make views` on
 r30's database. `make views` builds the hand-off views from the final database of a release's build.
