@@ -46,6 +46,7 @@ module ring_bridge (
   logic core_ready;
   logic [1:0] settle;
   logic ready_sync;
+  logic ready_seen;
   logic answered;
   logic capture;
   logic respond;
@@ -131,6 +132,19 @@ module ring_bridge (
     end
   end
 
+  // Bring the ring side's view of core_ready back, so that the core raises core_ready again only once the ring
+  // side has seen it low. A core reset shorter than the ring side's synchronizer needs would otherwise let the
+  // ring side raise a request on the old ready level and then answer it with status 3 after the core took it.
+  // Read it as high after a core reset, as the ring side may still show the level from before the reset.
+  sync_2ff #(
+    .RESET_VALUE(1'b1)
+  ) u_ready_seen_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(ready_sync),
+    .q(ready_seen)
+  );
+
   // Leave unanswered a request that is already up when the core leaves reset, as a core reset cut it: core_ready
   // stays low until the request falls, and the ring side answers status 3 itself on seeing it low. The response
   // registers load only at the end of a taken access, so that they hold still while the ring side can still
@@ -150,7 +164,7 @@ module ring_bridge (
         CORE_IDLE: begin
           if (capture) begin
             core_state <= CORE_BUSY;
-          end else if (settle[1] && !request_sync) begin
+          end else if (settle[1] && !request_sync && !ready_seen) begin
             core_ready <= 1'b1;
           end
         end

@@ -35,6 +35,11 @@ from = ["u_ring.u_bridge.acknowledge", "u_ring.u_bridge.core_ready"]
 reason = "handshake acknowledge, held until the request falls, and the core's ready level, each into sync_2ff on ring_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bridge.u_ready_sync.q"]
+reason = "the ring side's synchronized copy of the core's ready level, back into sync_2ff on core_clk. After a core reset the core raises its ready level again only once this copy reads low, so a low copy stays low until the core has seen it, whatever the width of the reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.operation", "u_ring.address", "u_ring.wdata_high", "u_ring.wdata_low"]
 to = ["u_ring.u_bridge.reg_write", "u_ring.u_bridge.reg_address", "u_ring.u_bridge.reg_wdata"]
