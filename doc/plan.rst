@@ -415,8 +415,10 @@ learned from RX_ID on the fabric link.
      - memory BIST driven only through the TAP pins, all 12 macros pass, STATUS during the run, reload after it
    * - `core_reset`, `ring_reset`, `tap_reset`
      - each reset alone in mid-traffic, and an access in the first cycle after it ends; `core_reset` also pulses
-       `core_rst_n` for 4 to 50 ns at 33 times around a ring read's acknowledge, and `tap_reset` starts memory
-       BIST with `tck` stopped low after its falling edge in Update-DR
+       `core_rst_n` for 4 to 50 ns at 33 times around a ring read's acknowledge, and at 22 times from 0 to 126 ns
+       after the last word of AGE_PERIOD writes and reads, where every answer must be whole or status 3 and the
+       register must read 0 after the sweep; `tap_reset` starts memory BIST with `tck` stopped low after its
+       falling edge in Update-DR
    * - `random +seed=1`, `random +seed=2`
      - mixed traffic with credit stalls (seed 2 heavier, with a 40-word fabric buffer)
    * - `ring_tables`

@@ -32,7 +32,7 @@ reason = "handshake request, a level held until the acknowledge returns, into sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_bridge.acknowledge", "u_ring.u_bridge.core_ready"]
-reason = "handshake acknowledge, held until the request falls, and the core's ready level, each into sync_2ff on ring_clk"
+reason = "handshake acknowledge, held until the request falls, and the core's ready level, each into sync_2ff on ring_clk. A core reset clears both. The acknowledge stays low until the core takes another request, and the ready level until the core has seen the ring side's copy low through u_ready_seen_sync, so the ring side sees each low level that a core reset makes, however short"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,7 +60,7 @@ reason = "BIST start, held by the TAP until the acknowledge returns, into sync_2
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.start_acknowledge", "u_mbist.running", "u_mbist.done"]
-reason = "BIST acknowledge, running and done levels, each into sync_2ff on tck"
+reason = "BIST acknowledge, running and done levels, each into sync_2ff on tck. A core reset clears running and done, which stay low until the next start. It sets the acknowledge, which stays high while a start is pending and otherwise falls within three core_clk edges of the release. The TAP can miss that pulse. A pulse that it sees only hides done, which the reset has cleared, and ends a start raised at about the same time, which the core has then either taken or not seen, as running shows"
 
 [[crossing]]
 scheme = "qualified"

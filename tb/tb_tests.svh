@@ -648,6 +648,180 @@
     reg_read(REG_DROP_IDLE, count);
   endtask
 
+  // Core reset just after a ring operation's last word
+
+  // Answer time in ring_clk cycles while no sweep runs
+  localparam int RING_ANSWER_CYCLES = 32;
+
+  // Step the reset by 3.7 ns over the first 63 ns after the last word, then over the bridge's acknowledge, which
+  // comes about 120 ns after it, so that some accesses are done before the reset
+  localparam real LAST_WORD_RESET_STEP_NS = 3.7;
+  localparam int LAST_WORD_EARLY_STEPS = 18;
+  localparam int LAST_WORD_ACKNOWLEDGE_STEP = 31;
+  localparam int LAST_WORD_ACKNOWLEDGE_STEPS = 4;
+  localparam real CORE_EDGE_CLEARANCE_NS = 0.15;
+
+  int last_word_whole = 0;
+  int last_word_refused = 0;
+  int last_word_late = 0;
+
+  // Rising core_clk edges
+  realtime core_edge_time = 0.0;
+  realtime core_edge_period = 8.334;
+
+  always @(posedge core_clk) begin
+    if (core_edge_time > 0.0)
+      core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  function automatic real core_edge_distance(realtime at);
+    real phase = at - core_edge_time;
+    phase -= core_edge_period * $floor(phase / core_edge_period);
+    return phase < core_edge_period - phase ? phase : core_edge_period - phase;
+  endfunction
+
+  // Access AGE_PERIOD while core_rst_n falls delay ns after the ring_clk edge that takes the last word, for width
+  // ns, then read it back after the sweep. Move the pulse later in 0.2 ns steps until both of its edges clear the
+  // rising core_clk edges by 0.15 ns, to keep the fabric monitor clear of a same-time race. The ring_clk phase
+  // against core_clk changes from one access to the next, so the step cannot be chosen once.
+  task automatic last_word_reset_access(input bit write, input bit [31:0] value, input real delay, input real width);
+    bit [2:0] status;
+    bit [31:0] data;
+    bit taken = 1'b0;
+    bit answered = 1'b0;
+    realtime take_time = 0.0;
+    realtime fall = 0.0;
+    longint take_cycle = 0;
+    longint answer_cycle = -1;
+    longint ready_cycle = -1;
+    bit late;
+    string access;
+    string expected;
+
+    fork
+      begin
+        ring_access(write, REG_AGE_PERIOD, value, status, data, 1'b0);
+        answered = 1'b1;
+      end
+
+      // Pulse the reset
+      begin
+        wait (ring_in_valid === 1'b1);
+        repeat (write ? 4 : 2) @(posedge ring_clk);
+        take_time = $realtime;
+        take_cycle = ring_cycle;
+        taken = 1'b1;
+        fall = take_time + delay;
+        while (core_edge_distance(fall) < CORE_EDGE_CLEARANCE_NS ||
+               core_edge_distance(fall + width) < CORE_EDGE_CLEARANCE_NS)
+          fall += 0.2;
+        #(fall - $realtime);
+        core_rst_n = 1'b0;
+        core_reset_seen();
+        #(width);
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle + 1;
+      end
+
+      // Time the response and the end of the sweep in ring_clk cycles
+      begin
+        bit ready_fell = 1'b0;
+        wait (taken);
+        while (!answered) begin
+          @(posedge ring_clk);
+          if (fab_ready !== 1'b1)
+            ready_fell = 1'b1;
+          else if (ready_fell && ready_cycle < 0)
+            ready_cycle = ring_cycle;
+          if (ring_out_valid === 1'b1 && answer_cycle < 0)
+            answer_cycle = ring_cycle;
+        end
+      end
+    join
+
+    // Describe the access for the messages
+    late = ready_cycle >= 0 && answer_cycle >= ready_cycle;
+    if (write)
+      access = "write";
+    else
+      access = "read";
+    access = $sformatf("%s of 0x%08h with a %0.1f ns core reset %0.2f ns after its last word, answered status %0d",
+                       access, value, width, fall - take_time, status);
+    if (late)
+      access = {access, " after the sweep"};
+    else if (answer_cycle >= 0)
+      access = {access, $sformatf(" %0d ring_clk cycles after the last word", answer_cycle - take_cycle)};
+
+    // Accept the response whole or status 3 with data 0
+    if (write)
+      expected = "status 0";
+    else
+      expected = $sformatf("status 0 with data 0x%08h", value);
+    if (status == RING_DONE && (write || data == value))
+      last_word_whole++;
+    else if (status == RING_CORE_DOWN && data == 0)
+      last_word_refused++;
+    else if (status != 3'd7)
+      mismatch($sformatf("AGE_PERIOD %s with data 0x%08h, expected %s or status 3 with data 0", access, data,
+                         expected));
+
+    // Allow a late answer only after the sweep
+    if (late)
+      last_word_late++;
+    if (answer_cycle >= 0 && !late && answer_cycle - take_cycle > RING_ANSWER_CYCLES)
+      mismatch($sformatf("AGE_PERIOD %s, later than %0d and before fab_ready rose", access, RING_ANSWER_CYCLES));
+    if (late && answer_cycle - ready_cycle > RING_ANSWER_CYCLES)
+      mismatch($sformatf("AGE_PERIOD %s, %0d ring_clk cycles after fab_ready rose", access,
+                         answer_cycle - ready_cycle));
+
+    // Check the reset value after the sweep
+    wait_ready();
+    ring_access(1'b0, REG_AGE_PERIOD, 32'h0, status, data);
+    if (status != RING_DONE || data != 0)
+      mismatch($sformatf("AGE_PERIOD read status %0d data 0x%08h after the sweep, expected 0, following a %s", status,
+                         data, access));
+  endtask
+
+  task automatic test_core_reset_last_word();
+    real widths[6] = '{4.0, 6.5, 11.0, 20.0, 37.0, 50.0};
+    real delays[$];
+    bit [31:0] value = 32'h0051_0000;
+
+    for (int step = 0; step < LAST_WORD_EARLY_STEPS; step++)
+      delays.push_back(0.25 + LAST_WORD_RESET_STEP_NS * step);
+    for (int step = 0; step < LAST_WORD_ACKNOWLEDGE_STEPS; step++)
+      delays.push_back(0.25 + LAST_WORD_RESET_STEP_NS * (LAST_WORD_ACKNOWLEDGE_STEP + step));
+
+    // Give the watchdog 1,000 cycles for each access, since each one is followed by a sweep of about 670 cycles
+    watchdog_cycles = cycle + 1000 * 2 * $size(widths) * delays.size();
+
+    $display("core_reset_last_word: AGE_PERIOD writes and reads with core_rst_n pulsed after the last word");
+    foreach (widths[index]) begin
+      last_word_whole = 0;
+      last_word_refused = 0;
+      last_word_late = 0;
+      foreach (delays[position]) begin
+        real delay = delays[position];
+
+        value++;
+        last_word_reset_access(1'b1, value, delay, widths[index]);
+
+        // Load a value for the read to return, and let the scoreboard apply it before the reset
+        value++;
+        reg_write(REG_AGE_PERIOD, value);
+        wait_cycles(DECIDE_DELAY + 4);
+        last_word_reset_access(1'b0, value, delay, widths[index]);
+      end
+      $display("core_reset_last_word: %0d writes and %0d reads over %0.1f ns resets, %s: %0d %s", delays.size(),
+               delays.size(), widths[index],
+               $sformatf("0.25 to %0.2f and %0.2f to %0.2f ns after the last word", delays[LAST_WORD_EARLY_STEPS - 1],
+                         delays[LAST_WORD_EARLY_STEPS], delays[delays.size() - 1]),
+               last_word_whole, $sformatf("answered whole, %0d with status 3, %0d late after the sweep",
+                                          last_word_refused, last_word_late));
+    end
+  endtask
+
   // Run 4: ring reset alone
 
   task automatic ring_reset_pulse(int ring_cycles);
@@ -1726,7 +1900,7 @@
 
   `GALLEY_RUN("workload", test_workload())
   `GALLEY_RUN("bist", test_bist())
-  `GALLEY_RUN("core_reset", test_core_reset(); test_core_reset_response())
+  `GALLEY_RUN("core_reset", test_core_reset(); test_core_reset_response(); test_core_reset_last_word())
   `GALLEY_RUN("ring_reset", test_ring_reset())
   `GALLEY_RUN("tap_reset", test_tap_reset(); test_tap_stopped_tck())
   `GALLEY_RUN("random", test_random())
@@ -1736,8 +1910,9 @@
   `GALLEY_RUN("bist_entry", test_bist_entry())
   `GALLEY_RUN("ring_reset_packets", test_ring_reset_packets())
 
-  // Parts of runs 3 and 5 on their own, for the bound checks
+  // Parts of runs 3 and 5 on their own, for the bound checks and for repeating a sweep of reset timings
   `GALLEY_RUN("core_reset_response", test_core_reset_response())
+  `GALLEY_RUN("core_reset_last_word", test_core_reset_last_word())
   `GALLEY_RUN("tap_stopped_tck", test_tap_stopped_tck())
 
   initial begin
@@ -1748,7 +1923,7 @@
     $display("bench: test %s seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "bist", "core_reset", "ring_reset", "tap_reset", "random", "ring_tables",
                             "exchanges", "frames", "bist_entry", "ring_reset_packets", "tap_stopped_tck",
-                            "core_reset_response"}))
+                            "core_reset_response", "core_reset_last_word"}))
       finish_bench($sformatf("unknown test %s", test_name));
     start_up();
     test_go = 1'b1;
