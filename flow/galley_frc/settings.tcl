@@ -122,6 +122,12 @@ set corner_cap_scale {slow 1.12 fast 0.88}
 # The margins cover the difference between OpenROAD's extraction here and sign-off's.
 set eco_setup_margin 0.03
 set eco_hold_margin 0.05
+# Port registers of core_clk that the routed tree clocks over 0.3 ns before its mean arrival get a delay cell
+# (about 0.2 ns at the slow corner) on their clock pin in each repair round, to keep the clock report's 0.4 ns
+# port skew line with margin for the next routing.
+set port_skew_clock core_clk
+set port_skew_target 0.3e-9
+set port_delay_cell sg13g2_dlygate4sd1_1
 # Rounds of repair, each timed from an extraction of the round before
 set eco_rounds 3
 # A hold repair delay cell on a path short of setup becomes this buffer when the hold slack after it exceeds

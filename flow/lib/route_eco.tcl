@@ -186,6 +186,70 @@ proc worst_clock_slew {} {
   return $worst
 }
 
+# Find the core_clk port registers that the routed tree clocks more than the target before the tree's mean
+# arrival, earliest first, each with its lead in ns. Port registers take data from an input port or drive an output
+# port through logic only, clock sources and the scan enable aside, as the clock report traces them.
+proc early_port_registers {} {
+  set clock_sources [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { dict set clock_sources [get_full_name $source] 1 }
+  }
+  set async_pins [dict create]
+  foreach pin [all_registers -async_pins] { dict set async_pins [get_full_name $pin] 1 }
+  set data_pins [dict create]
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $async_pins [get_full_name $pin]]} { dict set data_pins [get_full_name $pin] [get_full_name [$pin instance]] }
+  }
+  set port_registers [dict create]
+  foreach port [all_inputs] {
+    if {[dict exists $clock_sources [get_full_name $port]] || [get_full_name $port] eq "scan_en"} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[dict exists $data_pins [get_full_name $pin]]} { dict set port_registers [dict get $data_pins [get_full_name $pin]] 1 }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![get_property $pin is_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+    }
+  }
+  set latencies [dict get [::clock_arrival::latencies] $::port_skew_clock]
+  set total 0.0
+  dict for {pin corners} $latencies { set total [expr {$total + [dict get $corners slow]}] }
+  set mean [expr {$total / [dict size $latencies]}]
+  set early {}
+  dict for {pin corners} $latencies {
+    set name [get_full_name [$pin instance]]
+    set lead [expr {$mean - [dict get $corners slow]}]
+    if {[dict exists $port_registers $name] && $lead > $::port_skew_target} { lappend early [list $name [expr {$lead * 1e9}]] }
+  }
+  lsort -real -decreasing -index 1 $early
+}
+
+# Give each early port register a delay cell of its own on its clock pin, beside it
+proc delay_early_port_registers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_delay_cell]
+  set added 0
+  foreach entry [early_port_registers] {
+    lassign $entry name lead
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set net [$clock_pin getNet]
+    incr added
+    set delay [odb::dbInst_create $block $master port_clock_delay_${::eco_round}_$added]
+    set delayed [odb::dbNet_create $block port_clock_delay_${::eco_round}_net_$added]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    $delay setLocation {*}[outside_macros {*}[lrange [$clock_pin getAvgXY] 1 2]]
+    $delay setPlacementStatus PLACED
+    puts [format "eco: round %d: %s clocked %.3f ns before the %s mean gets %s" $::eco_round $name $lead \
+      $::port_skew_clock [$delay getName]]
+  }
+  puts "eco: round $::eco_round: $added early port registers delayed"
+}
+
 proc report_state {when} {
   set antennas [count_antennas]
   set label [string map {" " _ , ""} $when]
@@ -356,8 +420,10 @@ proc shorten_idle_hold_cells {} {
 set antennas [report_state "routed"]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+set early_ports [llength [early_port_registers]]
+puts "eco: round $eco_round: $early_ports $port_skew_clock port registers clocked over [expr {$port_skew_target * 1e9}] ns before the mean"
 if {$setup >= 0 && $hold >= 0 && !$antennas && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]
-    && [worst_clock_slew] <= $clock_slew_target} {
+    && [worst_clock_slew] <= $clock_slew_target && !$early_ports} {
   puts "eco: round $eco_round: nothing to repair"
   close [open $build/$eco_out.clean w]
   exit 0
@@ -444,8 +510,13 @@ set eco_electrical_count 200
 # at y = 1,147 um to four flip-flops each at y = 656 to 731 um, read 138.5 and 143.0 ps after detailed routing
 # (the estimate had them under 130 ps), and the router's repair in round 2 added four Via4 cuts to one of them,
 # untouched by the round, which took it to 147.7 ps at sign-off against the limit of 150 ps.
+# Delay the port registers that the routed tree clocks early, since the port budgets count from the mean arrival.
+# In run r31 the gated fab_clk branch of u_steering read 0.454 ns before the core_clk mean after routing, where the
+# clock tree stage's estimate had every port register within 0.34 ns. Timing repair in the same pass allows for
+# the later clock.
 repair_round "round $eco_round, timing and antennas" {
   shorten_idle_hold_cells
+  delay_early_port_registers
   split_clock_nets eco_split_$::eco_round $::clock_slew_target $::clock_split_buffer $::clock_split_radius
   buffer_macro_antennas $::reports/antenna_macro.rpt
   repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
