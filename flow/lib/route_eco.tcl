@@ -220,7 +220,9 @@ proc early_port_registers {} {
   dict for {pin corners} $latencies {
     set name [get_full_name [$pin instance]]
     set lead [expr {$mean - [dict get $corners slow]}]
-    if {[dict exists $port_registers $name] && $lead > $::port_skew_target} { lappend early [list $name [expr {$lead * 1e9}]] }
+    if {[dict exists $port_registers $name] && $lead > $::port_skew_target} {
+      lappend early [list $name [expr {$lead * 1e9}] [sta::sta_to_db_inst [$pin instance]]]
+    }
   }
   lsort -real -decreasing -index 1 $early
 }
@@ -231,8 +233,8 @@ proc delay_early_port_registers {} {
   set master [[ord::get_db] findMaster $::port_delay_cell]
   set added 0
   foreach entry [early_port_registers] {
-    lassign $entry name lead
-    set clock_pin [[$block findInst $name] findITerm CLK]
+    lassign $entry name lead inst
+    set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
     incr added
     set delay [odb::dbInst_create $block $master port_clock_delay_${::eco_round}_$added]
