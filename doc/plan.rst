@@ -145,10 +145,17 @@ multiplexer and clock gate. The flow does not repair paths from `scan_en`, becau
 functional period, where `scan_en` never switches. Bist also holds the macros' BIST enables at 1. Every mode closes at the slow corner (1.08 V, 125 C) with 5%
 on-chip variation, and hold closes at the fast corner (1.32 V, -40 C) too.
 
-The domains meet only in three places, each through `sync_2ff`: the ring bridge's request and acknowledge
-(the request data is held in `ring_clk` registers until the acknowledge returns), the BIST start from the TAP,
-and the BIST done and running flags back to `tck` (the result vector is stable once done is seen). The
-constraints bound each crossing with a maximum delay and no hold check.
+The domains meet only in three places, each through `sync_2ff`: the ring bridge's request, acknowledge and
+ready level (the request data is held in `ring_clk` registers until the acknowledge returns), the BIST start
+from the TAP, and the BIST done and running flags back to `tck` (the result vector is stable once done is seen).
+The ring side's copy of the ready level also returns to `core_clk`, and after a core reset the core raises its
+ready level again only once that copy reads low, so the ring side sees every low level that a core reset makes,
+however short. The constraints bound each crossing with a maximum delay and no hold check.
+
+The port budgets count from the mean `core_clk` arrival, so the repair rounds on the routed database give each
+`core_clk` port register that the extracted tree clocks over 0.3 ns before that mean a delay cell on its own
+clock pin (sg13g2_dlygate4sd1_1, about 0.2 ns at the slow corner). The clock report holds every port register
+within 0.4 ns of the mean.
 
 `core_rst_n` and `ring_rst_n` are released through `reset_sync`, which `test_mode` bypasses so that the tester
 drives each reset directly. `trst_n` resets the TAP directly, so the TAP leaves Test-Logic-Reset on the same

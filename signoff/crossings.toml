@@ -27,7 +27,8 @@ reason = "direct TAP reset without a synchronizer, as GALLEY-FRC interface, Test
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_bridge.request"]
-reason = "handshake request, a level held until the acknowledge returns, into sync_2ff on core_clk"
+to = ["u_ring.u_bridge.u_request_sync.stage"]
+reason = "handshake request, a level held until the acknowledge returns, into sync_2ff on core_clk. A scan chain that ends on the request drives scan_out from it too, which the entry for scan outputs below takes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -37,6 +38,7 @@ reason = "handshake acknowledge, held until the request falls, and the core's re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_bridge.u_ready_sync.q"]
+to = ["u_ring.u_bridge.u_ready_seen_sync.stage"]
 reason = "the ring side's synchronized copy of the core's ready level, back into sync_2ff on core_clk. After a core reset the core raises its ready level again only once this copy reads low, so a low copy stays low until the core has seen it, whatever the width of the reset"
 
 [[crossing]]
