@@ -1021,6 +1021,9 @@ The test coverage meets the target by 0.41 points (about 1,340 faults). It rose 
    * - release 1.3 (`make atpg` on run r30's database)
      - 98.39%
      - compacted patterns (1,752), and 6,160 pin faults of the spare cells, of which 5,108 are tied or unused
+   * - release 1.4 (`make atpg` on run r32's database)
+     - 98.35%
+     - the ring bridge's ready synchronizer and a new placement, 1,706 compacted patterns, 346,746 pin faults
 
 What still counts against it:
 
@@ -1211,6 +1214,16 @@ column for each fill (D for a failing compare).
    * - Check
      - Run
      - Result
+   * - every compacted pattern and TAP block in Verilator in two fills, 600 patterns and the TAP blocks in Icarus
+     - `make pattern-sim` on release 1.4's netlist and patterns (run r32)
+     - PASS: 1,707 patterns and 6 TAP blocks, 12,838,515 bits and 12,392 TAP bits a Verilator run (57 s and 69 s),
+       4,512,768 bits and 12,392 TAP bits in Icarus, 0 mismatches, 0 unknown
+   * - loss check, the compacted set against the uncompacted one
+     - `make atpg` on r32's database
+     - PASS: all 256,242 faults that the 8,873 uncompacted patterns detect are detected by the 1,706 compacted ones
+   * - faults injected at pins in three fills, release 1.4
+     - not run on r32's database
+     - not run
    * - faults injected at pins in three fills, full size
      - `make fault-injection` on release 1.3's netlist and patterns (run r30, `PATSIM_JOBS=11`)
      - FAIL, 3 faults not judged: of 258 drawn (73 DS, 27 DC, 50 DT, 65 UT, 9 UU, 5 UB, 5 UR, 19 AM, 5 AT), all 150

@@ -162,7 +162,16 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0
      - 0 (routing and DRC)
      - 1,015,884 (r30)
+   * - `r31, r32 <r31_r32_ring_ready_return.rst>`_
+     - the ring bridge's ready level through a short core reset; r31 failed on port skew, a crossing entry and
+       record, r32 on record only, then SIGNOFF PASS from `--record`
+     - +0.258 (r32)
+     - 0.00
+     - +0.059
+     - 0
+     - 0 (routing and DRC)
+     - 1,022,093 (r32)
 
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
-`signoff run signoff/galley_frc.toml --record` (run r30), and the sign-off check `record` compares every later
+`signoff run signoff/galley_frc.toml --record` (run r32), and the sign-off check `record` compares every later
 run with it.
