@@ -140,13 +140,13 @@ $(BUILD)/6_cts.stamp: $(BUILD)/5_scan.odb FORCE
 	@$(STAMP) $@ $< flow/lib/clock_tree.tcl $(CLOCK_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_groute.stamp: $(BUILD)/6_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lib/global_route.tcl flow/lib/observe_taps.tcl $(ECO_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/global_route.tcl flow/lib/observe_taps.tcl flow/lib/macro_diodes.tcl $(ECO_TCL) $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_route.stamp: $(BUILD)/6_groute.odb FORCE
 	@$(STAMP) $@ $< flow/lib/detail_route.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) -- "$$(openroad -version)"
 
 $(BUILD)/6_eco.stamp: $(BUILD)/6_route.odb FORCE
-	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/eco_electrical.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
+	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/route_eco.tcl flow/lib/eco_electrical.tcl flow/lib/macro_diodes.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
 
 $(BUILD)/6_final.stamp: $(BUILD)/6_eco.odb FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/final_report.tcl $(SETUP) $(SCAN_SDC_FILES) $(CORNER_VIEWS) $(RCX_RULES) -- "$$(openroad -version)"
@@ -229,7 +229,7 @@ check-scan: $(BUILD)/5_scan.odb
 # A clean checkout starts with an empty build folder, so this rebuilds every stage; in a used one the content stamps
 # redo only the stages whose inputs changed. An own check that fails does not stop the others or the sign-off run.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS := check-scan check-final four-state-final scan-shift bist-netlist utilization ir-drop-bist clock-report scan-enable
+OWN_CHECKS := check-scan check-final four-state-final scan-shift bist-netlist utilization ir-drop-bist clock-report scan-enable strict-antenna
 signoff:
 	@$(MAKE) --no-print-directory final
 	@failed=""; \

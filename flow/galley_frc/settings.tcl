@@ -141,6 +141,13 @@ set hold_swap_buffer sg13g2_buf_1
 # router was still 1,985 gcells over after three passes.
 set route_adjustments {Metal1 0.7 Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
+# A macro input's diode, or the standard cell that drives its net, stands within this distance beyond the pin-edge
+# keep-out; a diode of a gate that a macro drives stands within the second distance of the gate's pin
+set macro_diode_input_slack 40.0
+set macro_diode_load_reach 15.0
+# A driver stands for an input's diode when placing diodes only if it lies this much within the reach, since
+# legalization round a crowded diode can move it a few micrometres
+set macro_diode_driver_margin 10.0
 # A macro input that keeps an antenna violation after diode repair gets this buffer beside the macro
 set antenna_buffer sg13g2_buf_2
 

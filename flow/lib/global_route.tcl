@@ -32,9 +32,14 @@ source [file join [file dirname [info script]] observe_taps.tcl]
 estimate_parasitics -placement
 repair_design
 
+# Diodes at the macro pins (macro_diodes.tcl), once the repairs before the route from scratch have set its pins
+# and legalization has placed their cells
 detailed_placement
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_diodes macro_diode
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement: $message" }
 global_connect
+check_macro_diodes "before global routing"
 
 # Route again from scratch, because an incremental route after hold repair ran over 25 minutes, and stop on
 # overflow rather than search on
@@ -55,9 +60,11 @@ puts "route: after repair, setup [format %.3f [worst_slack -max]] ns, hold [form
 global_route -start_incremental
 split_clock_nets route_split $clock_slew_target $clock_split_buffer $clock_split_radius
 detailed_placement
+place_macro_diodes macro_diode
 global_route -end_incremental
 if {[catch {check_placement -verbose} message]} { flow_fail "illegal placement after the clock split: $message" }
 global_connect
+check_macro_diodes "after the clock split"
 estimate_parasitics -global_routing
 puts "route: after the clock split, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
@@ -90,5 +97,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "route: $removed buffers without a load removed"
+check_macro_diodes "after global routing"
 
 save_stage 6_groute

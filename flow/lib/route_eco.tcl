@@ -8,6 +8,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_electrical.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set eco_round $::env(ECO_ROUND)
@@ -343,9 +344,13 @@ proc repair_round {label repairs} {
     }
   }
   detailed_placement
+
+  # Diodes for the macro pins that the repairs added or moved, once their cells are legal (macro_diodes.tcl)
+  place_macro_diodes macro_diode_eco$::eco_round 1
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  check_macro_diodes "after $label"
 
   # Find the nets to route again
   set touched [dict create]
