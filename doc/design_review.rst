@@ -189,7 +189,7 @@ Later cases
 Release findings
 ----------------
 
-These were found after sign-off, G to J on release 1.1 and K on release 1.2.
+These were found after sign-off, G to J on release 1.1, K on release 1.2 and L on release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,17 @@ These were found after sign-off, G to J on release 1.1 and K on release 1.2.
        fill-dependent (462 s on 4 cores); 67 faults of r26's sample in three fills, 28 detected ones fail in
        every fill, the 6 DT faults proved by the split included, and none of 23 AM, 5 AT, 5 UB and 6 UR faults
        fails in every fill (1,707 s and 4,196 s on 4 cores)
+   * - L
+     - The stricter antenna deck, run on release 1.4's final GDS (run r33), marked `place27592/A` at 372.4 on
+       Metal2, against 200. Its net carries `place27593`'s output to `place27592/A`, `_65133_/A` and DT1's
+       `A_ADDR[2]` 330 um north; the Metal2 wire to the macro pin, with the macro's own Metal2 behind it, joins
+       the driver only above Metal2. check_antennas and sign-off's antenna check passed it, and the deck was not
+       part of `make signoff`.
+     - serious
+     - Before global routing and in each repair round, every gate that a macro output drives gets a diode within
+       15 um, and every macro input a diode within 80 um, in the first rows beyond its pin-edge keep-out, unless
+       a standard cell that drives its net stands as near (flow/lib/macro_diodes.tcl). `make signoff` runs
+       `make strict-antenna` among its own checks.
+     - run r34 from an empty build folder: 1,409 macro diodes, the stricter deck's worst place 201.6 (three over
+       200, none over 220, none on a macro pin's net), and sign-off passes; utilization rose to 54.12%, over the
+       plan's 53% +- 1

@@ -313,6 +313,17 @@ every fabric port has a register within a few hundred micrometres of its pin and
 The device-table banks are about 1,100 um apart, so the decide path (about 4.8 ns of 8.08 ns) registers each
 bank's read data next to its macro and selects late.
 
+Each macro has a halo of 10 um without rows and a keep-out of 40 um without cells along its pin edge. The antenna
+rule counts a driver or a diode only from the metal that joins the gate's wire at the layer checked, and the GDS
+holds the wires and gates inside the macros too. An SRAM input adds its own wire behind the pin (a ratio of up to
+82 on Metal2, against the limit of 200), and check_antennas, which reads the macros' LEF figures, can pass a net
+across a macro edge that breaks the rule. Before global routing, and again after every repair that adds or moves
+such a pin, the flow therefore puts an sg13g2_antennanp within 15 um of each gate that a macro output drives, and
+one in the first rows beyond the keep-out, within 80 um of the pin, for each macro input whose net has no
+standard-cell driver that near. A driver's output diffusion joins the net at Metal1, as a diode's does, and the
+rule counts it alike. `make strict-antenna`, one of the own checks of `make signoff`, runs the kit's antenna deck,
+made to count a diode only where it joins at the layer checked, on the final GDS.
+
 Power
 -----
 

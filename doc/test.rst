@@ -1024,6 +1024,9 @@ The test coverage meets the target by 0.41 points (about 1,340 faults). It rose 
    * - release 1.4 (`make atpg` on run r32's database)
      - 98.35%
      - the ring bridge's ready synchronizer and a new placement, 1,706 compacted patterns, 346,746 pin faults
+   * - release 1.5 (`make atpg` on run r34's database)
+     - 98.38%
+     - antenna diodes at the macro pins and a new placement, 1,687 compacted patterns, 346,578 pin faults
 
 What still counts against it:
 
@@ -1214,6 +1217,16 @@ column for each fill (D for a failing compare).
    * - Check
      - Run
      - Result
+   * - every compacted pattern and TAP block in Verilator in two fills, 600 patterns and the TAP blocks in Icarus
+     - `make pattern-sim` on release 1.5's netlist and patterns (run r34)
+     - PASS: 1,688 patterns (the chain test included) and 6 TAP blocks, 12,695,616 bits and 12,392 TAP bits a
+       Verilator run (63 s and 60 s), 4,512,768 bits and 12,392 TAP bits in Icarus, 0 mismatches, 0 unknown
+   * - loss check, the compacted set against the uncompacted one
+     - `make atpg` on r34's database
+     - PASS: all 256,230 faults that the 8,744 uncompacted patterns detect are detected by the 1,687 compacted ones
+   * - faults injected at pins in three fills, release 1.5
+     - not run on r34's database
+     - not run
    * - every compacted pattern and TAP block in Verilator in two fills, 600 patterns and the TAP blocks in Icarus
      - `make pattern-sim` on release 1.4's netlist and patterns (run r32)
      - PASS: 1,707 patterns and 6 TAP blocks, 12,838,515 bits and 12,392 TAP bits a Verilator run (57 s and 69 s),

@@ -172,6 +172,16 @@ setup uncertainty, with ideal clocks before the clock tree. Area is the standard
      - 0 (routing and DRC)
      - 1,022,093 (r32)
 
+   * - `r33, r34 <r33_r34_macro_diodes.rst>`_
+     - antenna diodes at the macro pins; r33 (release 1.4's flow) fails the stricter antenna deck at 372.4, r34
+       SIGNOFF PASS with the own utilization check failed (54.12%)
+     - +0.310 (r34)
+     - 0.00
+     - +0.066
+     - 0
+     - 0 (routing and DRC)
+     - 1,028,854 (r34)
+
 `runs/signoff.csv` holds the main figures of the last recorded sign-off run. It is written by
 `signoff run signoff/galley_frc.toml --record` (run r32), and the sign-off check `record` compares every later
 run with it.
