@@ -150,11 +150,11 @@ core receives. The kit's extra DRC rules and density were not run: the sign-off 
 `extra_rules = false`, since they take over an hour on a core of this size. The repair rounds do not stop on an
 antenna net that they leave; the stricter antenna deck in `make signoff` judges the final GDS. Known weaknesses are
 listed in doc/plan.rst, Verification, in doc/test.rst, What is not covered, and the flow's in the run records
-(runs/r33_r34_macro_diodes.rst for the last runs). The sign-off mutant check in r34 passed (93.3%) with
-mutant 10 (`u_tap.start_request` without its reset) among its survivors, which no document analyses. It proves mutant 15 (the S_ID rotation's
-compare against 25 instead of 24, equivalent, since rotating 24 bits by 24 leaves them as they are) within its
-CPU limit in r31 and r32, but not in one `make function` under load, where the mutant counted as a survivor and
-the check still passed (93.3%).
+(runs/r33_r34_macro_diodes.rst for the last runs). The sign-off mutant check in r34 passed (93.3%) with five
+survivors. doc/plan.rst, Verification, proves mutants 100, 102 and 106 equivalent. Mutant 15 (the S_ID rotation's
+compare against 25 instead of 24) is equivalent, since rotating 24 bits by 24 leaves them as they are; the check
+proved it within its CPU limit in r31 and r32, but not in r34, with `make atpg` running beside it, nor in one
+`make function` under load. Mutant 10 (`u_tap.start_request` without its reset) is analysed in no document.
 
 ## Release
 
